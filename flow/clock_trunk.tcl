@@ -120,7 +120,7 @@ proc add_buffer {name master_name input_net x_um y_um} {
 
 # Buffers every trunk_spacing um along an L from one point to another, the
 # last one at the far point; returns the net of the last buffer
-proc buffer_run {prefix input_net from to} {
+proc buffer_run {prefix input_net from to {last_name ""}} {
   global trunk_master trunk_spacing
   lassign $from x0 y0
   lassign $to x1 y1
@@ -137,7 +137,8 @@ proc buffer_run {prefix input_net from to} {
       set x $x1
       set y [expr {$y0 + ($y1 > $y0 ? 1 : -1) * ($along - $run_x)}]
     }
-    set net [add_buffer ${prefix}_$i $trunk_master $net $x $y]
+    set name [expr {$i == $count && $last_name ne "" ? $last_name : "${prefix}_$i"}]
+    set net [add_buffer $name $trunk_master $net $x $y]
   }
   return $net
 }
@@ -316,11 +317,13 @@ lassign $core_pin pin_x pin_y
 
 set root_net  [add_buffer clk_core_root $trunk_master $core_net $pin_x $pin_y]
 set middle_net [buffer_run clk_core_trunk $root_net [list $pin_x $pin_y] [list $middle_x $middle_y]]
+set clock_root(clk_core) [list $root_net [list $pin_x $pin_y]]
 
 set tap_nets {}
 set clock_taps {}
 foreach column [lsort -integer [array names column_spine]] {
   set spine_net [buffer_run clk_core_spine$column $middle_net [list $middle_x $middle_y] [list $column_spine($column) $middle_y]]
+  set column_spine_net($column) $spine_net
   foreach tap $taps {
     lassign $tap tap_column part members
     if {$tap_column != $column} {
@@ -364,6 +367,7 @@ foreach clock {clk_media clk_ring} {
     [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]]
   set pin  [pin_point $clock]
   set root [add_buffer ${clock}_root $trunk_master $net {*}$pin]
+  set clock_root($clock) [list $root $pin]
   set middle_net [buffer_run ${clock}_trunk $root $pin $middle]
   set part 0
   foreach members $parts centre $centres {
@@ -377,6 +381,93 @@ foreach clock {clk_media clk_ring} {
     incr part
   }
 }
+
+# ----------------------------------------------------------------------------
+# Macro clock runs
+# ----------------------------------------------------------------------------
+
+# The banks and register files are clocked about 40 ps ahead of their
+# clock's flops (the scheduled offsets). Hung on a net of the tree below a
+# tap, such a pin came at most about 30 ps early in run r07, since the
+# earliest net of that tree is already two buffer stages in. So these pins
+# get runs of their own, each ending in a buffer beside its pin, and
+# cts.tcl adds delay buffers ahead of that last buffer until the pin is at
+# its target, as it does for the taps.
+#   - A bank's run starts with a buffer at its column's spine, so that its
+#     wire does not load the net that feeds the taps.
+#   - The register files lie in the south-east corner, about 120 um south
+#     of the spines and the middle of the trunk. On the placement of run
+#     r08, runs from the spines reached their clk_core pins 6 to 43 ps late,
+#     and one run from the middle of each trunk 37 ps (clk_core) and 45 ps
+#     (clk_media) late. So the pins of each clock share one run from the
+#     clock's root net, as the clock gates do, out to the pins' centre,
+#     where each pin's buffer hangs. The clk_core run starts with a buffer
+#     of its own at the root: its wire straight on the root net made every
+#     tap 26 ps later. The clk_media run starts on the root net itself,
+#     which made that clock's taps 7 ps later, since with a buffer of its
+#     own there its pins came 18 to 20 ps late.
+# The remap table, level with the flops, stays on the tree.
+set macro_taps {}
+array set group_pins {}
+proc macro_pin_point {iterm} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+proc add_macro_tap {name iterm feed clock} {
+  global macro_taps
+  $iterm connect $feed
+  set last [[$feed getFirstOutput] getInst]
+  lappend macro_taps [list $name [$last findITerm A] [list $iterm] $clock]
+}
+foreach item $macro_clocks {
+  lassign $item inst pin_name source_name
+  set master_name [[$inst getMaster] getName]
+  set source_net [$block findNet $source_name]
+  if {$master_name ni {fakeram7_64x256 fakeregfile_64x64 fakeregfile_128x64} || [llength [$source_net getBTerms]] == 0} {
+    continue
+  }
+  set clock [[lindex [$source_net getBTerms] 0] getName]
+  set iterm [$inst findITerm $pin_name]
+  if {[string match fakeregfile* $master_name]} {
+    lappend group_pins($clock) $iterm
+    continue
+  }
+  set to [macro_pin_point $iterm]
+  set nearest ""
+  foreach column [array names column_spine] {
+    if {$nearest eq "" || abs($column_spine($column) - [lindex $to 0]) < abs($column_spine($nearest) - [lindex $to 0])} {
+      set nearest $column
+    }
+  }
+  set from [list $column_spine($nearest) $middle_y]
+  set name clk_core_macro[llength $macro_taps]
+  set net  [add_buffer ${name}_0 $trunk_master $column_spine_net($nearest) {*}$from]
+  set feed [buffer_run $name $net $from $to "[$inst getName]_${pin_name}_buffer"]
+  add_macro_tap $name $iterm $feed $clock
+  utl::info FLW 69 "$name: [$inst getName]/$pin_name at [format %.1f [lindex $to 0]] [format %.1f [lindex $to 1]], from spine $nearest"
+}
+foreach clock [lsort [array names group_pins]] {
+  if {![info exists clock_root($clock)]} {
+    utl::error FLW 72 "no root for the register-file pins of $clock"
+  }
+  lassign $clock_root($clock) start_net from
+  set points [lmap iterm $group_pins($clock) {macro_pin_point $iterm}]
+  set to [list [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}] \
+    [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]]
+  set name ${clock}_macrorf
+  if {$clock eq "clk_core"} {
+    set start_net [add_buffer ${name}_0 $trunk_master $start_net {*}$from]
+  }
+  set net [buffer_run $name $start_net $from $to]
+  foreach iterm $group_pins($clock) {
+    set pin_name [[$iterm getMTerm] getName]
+    set feed [add_buffer "[[$iterm getInst] getName]_${pin_name}_buffer" $trunk_master $net {*}[macro_pin_point $iterm]]
+    add_macro_tap ${name}[llength $macro_taps] $iterm $feed $clock
+  }
+  utl::info FLW 69 "$name: [llength $group_pins($clock)] register-file pins at [format %.1f [lindex $to 0]] [format %.1f [lindex $to 1]], from the root"
+}
+utl::info FLW 71 "[llength $macro_taps] macro clock pins on runs of their own"
 
 # ----------------------------------------------------------------------------
 # Trunk wiring rule
@@ -396,7 +487,7 @@ foreach layer_name {M4 M5 M6 M7} {
 create_ndr -name clock_trunk -spacing $spacings
 set trunk_nets 0
 foreach net [$block getNets] {
-  if {[regexp {^clk_(core|media|ring)_(root|trunk|spine|tap|gate)} [$net getName]]} {
+  if {[regexp {^clk_(core|media|ring)_(root|trunk|spine|tap|gate|macro)} [$net getName]]} {
     assign_ndr -ndr clock_trunk -net [$net getName]
     incr trunk_nets
   }

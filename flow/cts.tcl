@@ -139,33 +139,45 @@ foreach tap $clock_taps {
   if {[string match u_* $name]} {
     set clock clk_core
   }
-  lappend balance [list $name $feed $pins 0 $clock]
+  lappend balance [list $name $feed $pins 0 $clock 0]
+}
+
+# A macro clock run aims at its clock's latest tap mean less the lead: the
+# 40 ps of the scheduled offsets, and about half the 9 ps band that the tap
+# means keep below the latest one.
+set macro_lead 44.0
+foreach tap $macro_taps {
+  lassign $tap name feed members clock
+  set pins [lmap iterm $members {get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
+  lappend balance [list $name $feed $pins 0 $clock $macro_lead]
 }
 
 # Taps that the tree builder left early get delay buffers ahead of their
 # feed pin, one or two a round, until every tap mean is within 9 ps, about
-# half a buffer, of the latest tap's mean in the first round.
+# half a buffer, of the latest tap's mean in the first round, and every
+# macro run within 9 ps of its target.
 set delay_master BUFx4f_ASAP7_75t_L
-for {set round 1} {$round <= 5} {incr round} {
+set rounds 6
+for {set round 1} {$round <= $rounds} {incr round} {
   estimate_parasitics -placement
   sta::worst_slack_cmd max
   set means {}
   foreach item $balance {
     set mean [tap_mean [lindex $item 2] [lindex $item 4]]
     lappend means $mean
-    if {$round == 1 && (![info exists latest([lindex $item 4])] || $mean > $latest([lindex $item 4]))} {
+    if {$round == 1 && [lindex $item 5] == 0 && (![info exists latest([lindex $item 4])] || $mean > $latest([lindex $item 4]))} {
       set latest([lindex $item 4]) $mean
     }
   }
   set next {}
   set added 0
   foreach item $balance mean $means {
-    lassign $item name feed pins delays clock
-    set target $latest($clock)
+    lassign $item name feed pins delays clock lead
+    set target [expr {$latest($clock) - $lead}]
     set feed_arrival [slow_arrival [get_pins "[[$feed getInst] getName]/[[$feed getMTerm] getName]"] $clock]
     utl::info FLW 64 "round $round: $name mean [format %.1f $mean] ps, feed at [format %.1f $feed_arrival] ps, [expr {$target - $mean > 0 ? [format %.1f [expr {$target - $mean}]] : 0}] ps early, $delays delay buffers"
     set steps [expr {$target - $mean > 40.0 ? 2 : ($target - $mean > 9.0 ? 1 : 0)}]
-    for {set step 0} {$step < $steps && $round < 5} {incr step} {
+    for {set step 0} {$step < $steps && $round < $rounds} {incr step} {
       set net [$feed getNet]
       lassign [inst_point [$feed getInst]] x y
       set output [add_buffer ${name}_delay$delays $delay_master $net $x $y]
@@ -174,7 +186,7 @@ for {set round 1} {$round <= 5} {incr round} {
       incr delays
       incr added
     }
-    lappend next [list $name $feed $pins $delays $clock]
+    lappend next [list $name $feed $pins $delays $clock $lead]
   }
   set balance $next
   if {$added == 0} {
@@ -290,6 +302,9 @@ set hung {}
 foreach item $macro_clocks {
   lassign $item inst pin_name root_name
   set iterm [$inst findITerm $pin_name]
+  if {[$iterm getNet] ne "NULL"} {
+    continue
+  }
   set clock [clock_of_net [$block findNet $root_name]]
   lassign [tree_levels $root_name] parent leaves
   if {[llength $leaves] == 0} {
@@ -407,6 +422,16 @@ foreach item $final {
   set early [early_offset [$inst getName]/$pin_name $clock]
   puts $offsets [format "%-34s %-6s %-10s %-30s %-20s %10.1f" [$inst getName] $pin_name $clock [$net getName] $master_name $early]
   utl::info FLW 43 "[$inst getName]/$pin_name on $clock: from [$net getName] through $master_name, [format %.1f $early] ps early"
+}
+foreach tap $macro_taps {
+  lassign $tap name feed members clock
+  foreach iterm $members {
+    set inst [$iterm getInst]
+    set pin_name [[$iterm getMTerm] getName]
+    set early [early_offset [$inst getName]/$pin_name $clock]
+    puts $offsets [format "%-34s %-6s %-10s %-30s %-20s %10.1f" [$inst getName] $pin_name $clock [[$feed getNet] getName] [[[$feed getInst] getMaster] getName] $early]
+    utl::info FLW 43 "[$inst getName]/$pin_name on $clock: run $name, [format %.1f $early] ps early"
+  }
 }
 close $offsets
 

@@ -37,7 +37,12 @@ set before [instance_names]
 repair_design -slew_margin 20 -cap_margin 20
 record_inserted $before slew $inserted
 set before [instance_names]
-repair_timing -setup -setup_margin 0 -repair_tns 100
+# Routed nets differ from the global route's estimate by net: over all nets
+# the extracted capacitance was 1.00 times the estimate (median 1.06 above
+# 5 fF), but on the worst path of run r07 two nets came out 1.6 times as
+# large, and a path with 8 ps at this stage missed by 111 ps at sign-off.
+# Setup is repaired here with 30 ps of margin for that spread.
+repair_timing -setup -setup_margin 30 -repair_tns 100
 record_inserted $before setup $inserted
 set before [instance_names]
 repair_timing -hold -hold_margin 10
