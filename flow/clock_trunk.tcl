@@ -275,6 +275,18 @@ foreach column {0 1 2 3} {
     }
   }
 }
+# A clock gate stands where the placer put it, which for a gate of a wide
+# register group is far from some of its registers: the run from the gate
+# of u_l_gate to its southern part was 158 um, and that part came 30 ps
+# after the latest tap at the tree stage (placement of run r08). Each gate
+# is moved to the centre of its registers, so that its runs stay short.
+foreach gate $gates {
+  set gate_inst [$gate getInst]
+  set gated [clock_sinks [[$gate_inst findITerm GCLK] getNet]]
+  if {[llength $gated] > 0} {
+    place_fixed $gate_inst {*}[centroid $gated]
+  }
+}
 foreach gate $gates {
   set x [lindex [inst_point [$gate getInst]] 0]
   set column 0
@@ -331,13 +343,30 @@ foreach column [lsort -integer [array names column_spine]] {
     }
     lassign [centroid $members] x y
     if {$part eq "gate"} {
+      # The gate's registers are cut into parts as a column's are, and a
+      # buffer beside the gate drives a run to each part. As one tap, the
+      # 512 registers of a gate spread over 105 ps at the tree stage of run
+      # r08, since the tree builder does not balance a wide gated tree.
       set gate [lindex $members 0]
-      set feed [buffer_run clk_core_gate[llength $clock_taps] $root_net [list $pin_x $pin_y] [list $x $y]]
-      utl::info FLW 65 "[[$gate getInst] getName] at [format %.1f $x] [format %.1f $y], fed from the root"
+      set prefix clk_core_gate[llength $clock_taps]
+      set feed [buffer_run $prefix $root_net [list $pin_x $pin_y] [list $x $y]]
       move_sinks $members $feed
       set output [[[$gate getInst] findITerm GCLK] getNet]
-      lappend tap_nets [$output getName]
-      lappend clock_taps [list [[$gate getInst] getName] $gate [clock_sinks $output]]
+      set gated  [clock_sinks $output]
+      set drive  [add_buffer ${prefix}_drive $trunk_master $output $x $y]
+      set gate_part 0
+      foreach part_members [bisect $gated $tap_sink_limit $tap_span] {
+        lassign [centroid $part_members] part_x part_y
+        set name ${prefix}_tap$gate_part
+        set tap_feed [buffer_run $name $drive [list $x $y] [list $part_x $part_y]]
+        move_sinks $part_members $tap_feed
+        lappend tap_nets [$tap_feed getName]
+        set last [[$tap_feed getFirstOutput] getInst]
+        lappend clock_taps [list $name [$last findITerm A] $part_members]
+        utl::info FLW 66 "$name: [llength $part_members] sinks of [[$gate getInst] getName] at [format %.1f $part_x] [format %.1f $part_y]"
+        incr gate_part
+      }
+      utl::info FLW 65 "[[$gate getInst] getName] at [format %.1f $x] [format %.1f $y], fed from the root, $gate_part taps"
     } else {
       set name clk_core_tap${column}_$part
       utl::info FLW 66 "$name: [llength $members] sinks at [format %.1f $x] [format %.1f $y]"
