@@ -231,10 +231,12 @@ with its cause, the fix and the run that shows the result.
        the mean; 78.9 ps of clock slew at TT. The west port registers hung
        on a level-five net along the edge with about 200 ps of slew.
      - high
-     - Designed clock structure: root at each pin, trunk at twice the width
-       and spacing to the middle of the taps, a spine per column, taps by
+     - Designed clock structure: root at each pin, trunk at twice the
+       spacing to the middle of the taps, a spine per column, taps by
        bisection, the tree builder below the taps, measured tap balance
-       (integration notes 3.1).
+       (integration notes 3.1). From run r08, each clock gate stands at the
+       centre of its registers, which are cut into taps like a column's:
+       as one tap, a gate's 512 registers spread over 105 ps.
      - run r07: insertion 363.3 ps at SS (open, limit 350), skew 79.8 ps at SS and 69.7 ps at FF, port skew and clock slew pass in sign-off
    * - L2
      - 5 of 17 offsets within 15 ps of target at SS, the largest 61.9 ps;
@@ -243,7 +245,9 @@ with its cause, the fix and the run that shows the result.
      - Each offset's reason from the path report of the tree stage; the
        remap table balanced with the flops; macro buffers on fixed sites;
        offsets measured at global route and trimmed by resizing in the ECO
-       stage.
+       stage. From run r08, the banks and register files have clock runs of
+       their own, balanced by delay buffers to 44 ps ahead of the latest
+       tap.
      - run r07: 6 of 16 within 15 ps, largest 32.8 ps; the tree builder's nets lie too close to the flops for 40 ps (open; macro clock runs from the spines are the next fix)
    * - L3
      - Setup -34.1 ps at SS on 21 endpoints, drain selection to the remap

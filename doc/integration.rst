@@ -91,8 +91,9 @@ clock of every pin).
 
 Each clock has a root buffer (``BUFx16f``) on a fixed site at its pin and a
 buffered trunk out to taps over its sinks. The trunk runs are ``BUFx16f``
-at most 125 um apart and are routed at twice the width and spacing. The
-tree builder works below the taps only. The parts are given in the following
+at most 125 um apart and are routed at twice the spacing, at the layers'
+own width (a double width broke the M4 to M6 width and bend rules in run
+r07). The tree builder works below the taps only. The parts are given in the following
 table.
 
 ===============  ==========================================================
@@ -103,29 +104,43 @@ trunk            from the root to the middle of the taps, then one spine
                  channel, east logic) at the taps' middle height
 taps             each column cut in halves at the median sink across its
                  longer side, to at most 400 sinks over at most 80 um
-clock gates      each ingress clock gate is a tap of its own, fed from the
-                 root, because the gate and its tree take about two stages
-                 more than a tap
+clock gates      each ingress clock gate fed from the root, because the gate
+                 takes about two stages more than a tap; the gate stands at
+                 the centre of its registers, which are cut into taps as a
+                 column's are, each fed by a run from a buffer beside the
+                 gate
 balance          ``BUFx4f`` delay buffers ahead of early taps, until each
                  tap's mean arrival at SS is within 9 ps of the latest tap's
-macro clocks     each macro clock pin taken off the net before the tree, and
-                 hung afterwards on a buffer of its own at a fixed site beside
-                 the pin, on a net of the tree builder
+bank clocks      a run of its own from the column's spine, isolated there by
+                 a buffer, to a ``BUFx16f`` on a fixed site beside the pin,
+                 with delay buffers ahead of that buffer until the pin is
+                 within 9 ps of 44 ps before the latest tap mean
+register files   the pins of each clock share one run from that clock's
+                 root to the pins' centre (``clk_core`` isolated at the root
+                 by a buffer), then a buffer and delay buffers per pin as for
+                 the banks
+remap table      taken off the net before the tree and hung afterwards on a
+                 buffer of its own beside the pin, on a net of the tree
+                 builder, level with the flops
 ===============  ==========================================================
 
-The insertion budget of ``clk_core`` at SS, on the placement estimate of
-run r07a, is given in the following table, as arrivals at each level.
+The insertion budget of ``clk_core``, on the placement estimate of run
+r08's tree stage (flow of commit 8786926), is given in the following table,
+as late arrivals of the rising edge at the output of each level.
 
-=======================  ==========  ==========
-Level                    SS (ps)     FF (ps)
-=======================  ==========  ==========
-root buffer at the pin   6           3
-middle of the taps       61          47
-column spines            110 to 120  76 to 87
-tap feeds                153 to 185  101 to 137
-delay buffers, 0 to 2     +0 to +50   +0 to +30
-flops                    265 to 339  164 to 223
-=======================  ==========  ==========
+=========================  ==========  ==========
+Level                      SS (ps)     FF (ps)
+=========================  ==========  ==========
+root buffer at the pin     33          18
+middle of the taps         113         78
+column spines              158 to 170  103 to 114
+gate runs from the root    76 to 92    49 to 63
+clock gates                111 to 129  66 to 81
+gate buffers               147 to 167  84 to 100
+tap feeds before balance   156 to 229  --
+delay buffers, 0 to 5      179 to 284  105 to 173
+flops                      280 to 334  182 to 220
+=========================  ==========  ==========
 
 The routed figures of run r07 are in section 3.3.
 
