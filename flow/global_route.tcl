@@ -47,6 +47,26 @@ record_inserted $before setup $inserted
 set before [instance_names]
 repair_timing -hold -hold_margin 10
 record_inserted $before hold $inserted
+
+# Hold in the shift mode, whose constraints are read over the functional
+# ones. The tester pins have no minimum input delay there, against 60 ps for
+# the host inputs in func, and on the global-route estimate of run r08 the
+# shift mode missed hold at FF on 533 endpoints, at the ingress port
+# registers (about -39 ps at their data inputs). Repaired here, the buffers are routed with the
+# rest. The functional constraints are then read again, and setup is
+# repaired by sizing alone, which keeps the hold buffers.
+read_sdc $::env(SHIFT_SDC)
+set before [instance_names]
+repair_timing -hold -hold_margin 10
+record_inserted $before hold $inserted
+unset_case_analysis [get_ports {rst_core_n rst_media_n rst_ring_n}]
+source [file join [file dirname [info script]] constraints.tcl]
+set_dont_use [get_lib_cells {HB*_ASAP7_75t_R HB*_ASAP7_75t_L}]
+if {[sta::worst_slack_cmd max] < 0.030e-9} {
+  set before [instance_names]
+  repair_timing -setup -setup_margin 30 -sequence "sizeup,swap"
+  record_inserted $before setup $inserted
+}
 detailed_placement
 check_placement -verbose
 global_connect
