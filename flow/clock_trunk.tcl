@@ -432,7 +432,7 @@ foreach clock {clk_media clk_ring} {
 #     clock's root net, as the clock gates do, out to the pins' centre,
 #     where each pin's buffer hangs. The clk_core run starts with a buffer
 #     of its own at the root: its wire straight on the root net made every
-#     tap 26 ps later. The clk_media run starts on the root net itself,
+#     tap 21 ps later. The clk_media run starts on the root net itself,
 #     which made that clock's taps 7 ps later, since with a buffer of its
 #     own there its pins came 18 to 20 ps late.
 # The remap table, level with the flops, stays on the tree.
