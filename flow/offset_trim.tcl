@@ -4,9 +4,9 @@
 
 # Sourced by eco.tcl with the functional constraints and the extracted
 # parasitics. Each scheduled offset's buffer, hung beside its macro pin by
-# the tree stage, is resized one step at a time until the pin lies within
-# 8 ps of its target at SS. A resized buffer keeps its nets and is legalized
-# with the other changed cells, and eco.tcl routes its nets again.
+# the tree stage, is sized up, or loses a delay buffer ahead of it, while
+# the pin lies more than 8 ps late against its target at SS. Changed cells
+# are legalized with the others, and eco.tcl routes their nets again.
 source [file join [file dirname [info script]] .. scripts check_targets offsets.tcl]
 
 set trim_masters {BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
@@ -24,6 +24,36 @@ proc slow_offset {pin_name} {
     set ::trim_means($clock) [dict get [lindex [::clock_arrival::measure $clock] 2] slow]
   }
   return [expr {([dict get $found $clock slow] - $::trim_means($clock)) * 1e12}]
+}
+
+# A pin that is late with its buffer at the largest size loses the last
+# delay buffer that the tree stage put ahead of that buffer, about 17 ps at
+# SS, once. In run r08 three clk_media pins stood 0.1 to 1.0 ps beyond the
+# 15 ps tolerance on the routed database, each with one delay buffer ahead.
+# The arrival measured here after such a change is not that of the routed
+# wires, since the extracted parasitics do not know the new connection (a
+# trial on r08's routed database read 17 to 39 ps earlier); the stage's
+# extraction after the route gives the figure. An early pin is left as it
+# is, since a smaller buffer would slow its edge at the macro pin.
+proc remove_delay_buffer {buffer} {
+  set input [[$buffer findITerm A] getNet]
+  set driver [$input getFirstOutput]
+  if {$driver eq "NULL" || ![string match *_delay* [[$driver getInst] getName]]} {
+    return 0
+  }
+  set delay [$driver getInst]
+  set feed [[$delay findITerm A] getNet]
+  if {[llength [$input getITerms]] != 2} {
+    return 0
+  }
+  set delay_name [$delay getName]
+  [$buffer findITerm A] disconnect
+  [$delay findITerm A] disconnect
+  odb::dbInst_destroy $delay
+  odb::dbNet_destroy $input
+  [$buffer findITerm A] connect $feed
+  utl::info FLW 93 "[$buffer getName]: delay buffer $delay_name taken out"
+  return 1
 }
 
 set trim_rows {}
@@ -54,10 +84,11 @@ for {set round 1} {$round <= 6} {incr round} {
     set offset [slow_offset $pin_name]
     set index  [lsearch -exact $trim_masters [[$buffer getMaster] getName]]
     set step 0
-    if {$offset < $target - 8 && $index > 0} {
-      set step -1
-    } elseif {$offset > $target + 8 && $index >= 0 && $index < [llength $trim_masters] - 1} {
+    if {$offset > $target + 8 && $index >= 0 && $index < [llength $trim_masters] - 1} {
       set step 1
+    } elseif {$offset > $target + 8 && ![info exists ::trim_removed($pin_name)] && [remove_delay_buffer $buffer]} {
+      set ::trim_removed($pin_name) 1
+      incr moved
     }
     if {$step != 0} {
       $buffer swapMaster [[ord::get_db] findMaster [lindex $trim_masters [expr {$index + $step}]]]
