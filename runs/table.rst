@@ -22,6 +22,8 @@ r05    f626708   global rte  +33.5       0           --         0         --    
 r06    af89128   routed      -34.1       -0.217      -1.2       0         0      7,099 final
 r07a   482824f   clock tree  -7.4        -0.029      +8.7       --        --     clk_core 345 / 70 ps
 r07    72f9611   routed      -111.0      -1.277      -6.2       0         61     7,225 final
+r08a   8786926   clock tree  -11.0       -0.025      +11.9      --        --     clk_core 334 / 54 ps
+r08    cb4e75c   routed      -6.7        -0.013      -2.6       0         0      7,259 final
 =====  ========  ==========  ==========  ==========  =========  ========  =====  ===================
 
 WNS and TNS are those of ``clk_core`` at placement up to r05; r05's global-route
@@ -40,3 +42,9 @@ the detailed route's database, before the ECO stage (record
 ``r07_closing_pass.rst``); its DRC column counts the sign-off deck's
 markers, and the router left 45 more. Record ``r07_ir_grid.rst`` gives the
 power-grid study on the r06 placement.
+
+Run r08a lists the tree stage of run r08 that the run kept (attempt f of
+its record), with the clock tree check's insertion and skew at SS. Run
+r08's figures are the sign-off run's on the detailed route's database,
+before the ECO stage (record ``r08_closing_run.rst``); its DRC column
+counts the sign-off deck's markers, and the router left 42.

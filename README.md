@@ -8,25 +8,27 @@ start-gap wear-levelling table, and writes whole blocks to a 128-bit media
 port. It is implemented flat on ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C), with
 13 SRAM macros and three asynchronous clocks.
 
-![routed layout, run r07](runs/r07_layout.png)
+![routed layout, run r08](runs/r08_layout.png)
 
 ## Status
 
-The design is not signed off. Run r07 took the frozen RTL through the new
-outline, power grid and clock structure to a routed layout, and a full
-`signoff run` in both modes at SS, TT and FF ended `SIGNOFF FAIL`, with
-each miss in `signoff/pending` (run record `runs/r07_closing_pass.rst`).
-Figures below are from run r07: the flow of commit 72f9611 through the
-detailed route, run from a clean clone at twelve threads; the final stage,
-stream-out, views and checks run by their scripts on the detailed route's
-database, because the ECO stage's own router pass left no time for a
-sign-off run after it. The bench, coverage and mutant figures are that
-sign-off run's. The commits after the run change, for the next run, the
-trunk wiring rule, the power grid, the shift constraints, the crossing
-entries, the floorplan check and the documents. The test command
-(`.ci/run`) passed on a clean clone of commit 0de475e in 24 minutes at
-twelve threads; the commits after it change documents and the offset
-table's reason texts only.
+The design is not signed off. Run r08 took the frozen RTL through the
+clock structure with macro clock runs and gated taps, the power grid of
+record r07b and hold repair in both modes at global route, to a routed
+layout (record `runs/r08_closing_run.rst`). The figures below are from the
+full `signoff run` in both modes at SS, TT and FF on the detailed route's
+database of run r08, before its ECO stage: `SIGNOFF FAIL`, 24 checks passed; failed: slack, routing, lvs, record, and rebuilt and faults for want of views. The flow is that
+of commit cb4e75c, run in a clone at twelve threads, whose build began with
+run r07's synthesis and floorplan (unchanged by content). The final stage,
+stream-out, own checks and scan flush ran by their scripts on that
+database; the views were not built from it, so the `rebuilt` check and the
+view faults could not run. The ECO stage ran beside that sign-off run and
+was killed by the kernel for memory while it routed; it was started again
+(section 5 of the record). The commits after the run change the offset
+trim of the ECO stage, a comment and the documents. The test command
+(`.ci/run`) passed on a clean clone of commit cb4e75c, run at twelve
+threads beside the layout run; the later commits change no file that it
+uses.
 
 ### RTL freeze and outline
 
@@ -43,42 +45,48 @@ review or a failing test.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, `clk_core` at SS | 1.0 GHz | WNS -111.0 ps, TNS -1.277 ns, 55 endpoints (sign-off, before the ECO stage); +0.2 ps at global route | r07 |
-| Hold, both modes | met at SS and FF | -6.2 ps at FF on 11 scan inputs in func and shift (before the ECO stage) | r07 |
+| Clock, `clk_core` at SS | 1.0 GHz | WNS -6.7 ps on 2 endpoints (`scan_in[6]` to a scan input), TNS -0.013 ns (sign-off, before the ECO stage); r07: -111.0 ps | r08 |
+| Hold, both modes | met at SS and FF | -2.6 ps at FF on 3 endpoints in func and 5 in shift (before the ECO stage) | r08 |
 | Sustained drain (`bench_drain_gbps`) | at least 10.6 GB/s | 10.651 GB/s | bench `workload` |
-| Placed cells | about 50,000 | 52,889 placed (41,948 logic cells) | r07 |
-| Utilization | 53% at the start | 53.05% at the floorplan, 53.98% placed | r07 |
-| Outline | die height 1.5 times width | 1.4998, 45,826.8 um2 (goals pass); power 95.9 mW at TT | r07 |
-| Layers | routing to M7, M8 and M9 power | as given (routing check) | r07 |
-| SLVT share | at most 25% of cells | 2.00% | r07 |
-| Static IR drop | at most 2% per rail | VDD 1.78% (12.4 mV), VSS 2.01% (14.1 mV) | r07 |
-| `clk_core` insertion | at most 350 ps | 363.3 ps at SS (r06: 404.6) | r07 |
-| `clk_core` skew, flops without an offset | at most 80 ps | 79.8 ps at SS, 69.7 ps at FF (r06: 150.7, 143.3) | r07 |
-| Scheduled offsets | at most 60 ps, within 15 ps of target at SS | 6 of 16 within target; largest 32.8 ps | r07 |
-| Hold-buffer area | under 10% of cell area | 5.03% (3,566 cells, 363.5 um2) | r07 |
-| Port skew, clock slew | sign-off limits | pass | r07 |
-| Global-route overflow | 0 | 0 | r07 |
-| Detailed-route violations | 0 | 45, rectangle-only on the trunk nets | r07 |
-| DRC, LVS | no class beyond a stock block's | 61 markers of the width and bend rules on M4 to M6; LVS clean | r07 |
-| Bench runs | every run passes | 17 of 17 items | r07 sign-off |
-| Coverage | 90% of lines and branches | 99.2% of lines, 98.6% of branches, no exclusion | r07 sign-off |
-| Mutants | 26 of 30 and 14 of 20 | 100% and 95% (one control survivor, `GAP_COUNT` bit 19) | r07 sign-off |
-| Scan flush | every chain | all ten chains on the final netlist | r07 |
-| Hand-off views | read back and agree with flat timing | LEF and SS, TT, FF models pass | r07 |
+| Placed cells | about 50,000 | 52,986 cells in the final database | r08 |
+| Utilization | 53% at the start | 53.05% at the floorplan; 54.00% placed, just outside the own check's band of 53 +- 1% | r08 |
+| Outline | die height 1.5 times width | 1.4998, 45,826.8 um2 (goals) | r08 |
+| Layers | routing to M7, M8 and M9 power | as given | r08 |
+| SLVT share | at most 25% of cells | 2.02% | r08 |
+| Static IR drop | at most 2% per rail | VDD 1.57% (11.0 mV), VSS 1.64% (11.5 mV); r07: 1.78%, 2.01% | r08 |
+| `clk_core` insertion | at most 350 ps | 352.2 ps at SS (r07: 363.3) | r08 |
+| `clk_core` skew, flops without an offset | at most 80 ps | 96.1 ps at SS, 58.9 ps at FF (r07: 79.8, 69.7) | r08 |
+| Scheduled offsets | at most 60 ps, within 15 ps of target at SS | 16 of 16 within target, -26.8 to -46.1 ps at SS (r07: 6 of 16) | r08 |
+| Hold-buffer area | under 10% of cell area | 4.88% (3,479 cells, 354.1 um2) | r08 |
+| Port skew, clock slew | sign-off limits | pass | r08 |
+| Electrical (slew, capacitance, fanout) | sign-off limits | pass (r07: 14 slew pins) | r08 |
+| Global-route overflow | 0 | 0 | r08 |
+| Detailed-route violations | 0 | 42 on M5 to M7, 40 over `u_wf_low` and 2 over `u_rf_high`, between the register files' own M6 straps | r08 |
+| DRC, LVS | no class beyond a stock block's | DRC passes (no marker in the 98 of 486 windows that the deck ran); LVS: 4 shorts at the router's markers | r08 |
+| Bench runs | every run passes | 17 of 17 items | r08 sign-off |
+| Coverage | 90% of lines and branches | 99.2% of lines, 98.6% of branches, no exclusion | r08 sign-off |
+| Mutants | 26 of 30 and 14 of 20 | 100% and 95% (one control survivor, `GAP_COUNT` bit 19) | r08 sign-off |
+| Scan flush | every chain | all ten chains on the final netlist | r08 |
+| Hand-off views | read back and agree with flat timing | run r07's views; not built from r08 | r07 |
 
 ### Closed
 
 - The outline with the ratio on the die, and the banks spaced so that no
-  read pin meets the bank below (no bank marker in run r07).
+  read pin meets the bank below.
 - The designed clock structure (integration notes 3.1): root at each pin,
-  trunk, spines per column, taps by bisection, the tree builder below the
-  taps and measured tap balance. Skew 79.8 ps at SS and 69.7 ps at FF,
-  port skew and clock slew within sign-off's limits.
-- The power grid and bump model (integration notes 4): VDD within 2%.
-- The shift-mode reset constraint (specification 2.4), and hold buffers
-  counted by the repair stages' own records.
+  trunk, spines per column, taps by bisection, clock gates at the centre
+  of their registers and cut into taps, the tree builder below the taps,
+  measured tap balance, and clock runs of their own for the banks and
+  register files. Port skew and clock slew within sign-off's limits.
+- The scheduled offsets: 16 of 16 within 15 ps of target at SS on the
+  routed layout (integration notes 3.2, `reports/offsets.rst`).
+- The power grid and bump model (integration notes 4): both rails under 2%.
+- Electrical limits on the routed layout, with margins before routing.
+- Hold repair in both modes from global route on, and hold buffers counted
+  by the repair stages' own records.
+- The shift-mode reset constraint (specification 2.4).
 - The hand-off views (`make views`) and their checks (`make check-views`),
-  with faults registered for sign-off.
+  with faults registered for sign-off (run r07's views).
 - The ordering rule under back-to-back same-block writes during merges,
   including a write in stage L in the cycle that the read data merges: bench
   run `ordering` (seed 2) with the checks `merge_data_current`,
@@ -94,22 +102,19 @@ review or a failing test.
 
 ### Open
 
-- Setup -111.0 ps and hold -6.2 ps, 14 slew pins over 320 ps (worst
-  345.1 ps), on the routed database before the ECO stage. The ECO stage
-  (`make eco`) ran its repairs on r07's database (71 cells for slew, 67
-  for hold) and was stopped in its router pass for lack of time, so no
-  database, timing report after repair or sign-off run has come from it
-  yet.
-- `clk_core` insertion 363.3 ps against 350 ps, and 10 of 16 scheduled
-  offsets off their target: the macro clocks need runs of their own from
-  the spines.
-- 45 router and 61 DRC markers at the double-width trunk wires; the trunk
-  rule now doubles the spacing only (not yet run).
-- VSS drop 2.01%; a better grid variant is recorded but not in the run.
-- The crossing entry for the resets in shift and the minimum host input
-  delay in shift are mended in the configuration and constraints, and were
-  not judged again. The committed views are run r07's, so the shift view
-  still gives the host inputs a 60 ps minimum.
+- Setup -6.7 ps and hold -2.6 ps before the ECO stage, whose result is not
+  yet judged.
+- 42 router markers, 15 shorts in sign-off's routing check and 4 in LVS,
+  40 of the markers over `u_media_port.u_wf_low` (118 to 127 um, 21 to
+  25 um) and 2 over `u_rf_high`, on nets that cross a register file on M6
+  to the next one's pins (tied write masks, shared addresses), where the
+  register files' own grid puts M6 straps every 1.08 um. The ECO stage
+  routes those nets again; the next fix is a wider M6 pitch there.
+- `clk_core` skew 96.1 ps at SS after routing (54.4 ps at the tree stage)
+  and insertion 352.2 ps against 350 ps.
+- Placed utilization 54.00%, 0.002 points over the own check's band.
+- The views were not rebuilt from run r08, so `rebuilt` and the view faults
+  did not run.
 - Mutant survivor `GAP_COUNT` bit 19: its carry needs about 18 hours of
   bench time in the full slice; the `event_count` unit bench reaches it.
 - No `runs/signoff.csv`: the record check fails until the block closes.
