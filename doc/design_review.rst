@@ -237,7 +237,7 @@ with its cause, the fix and the run that shows the result.
        (integration notes 3.1). From run r08, each clock gate stands at the
        centre of its registers, which are cut into taps like a column's:
        as one tap, a gate's 512 registers spread over 105 ps.
-     - run r07: insertion 363.3 ps at SS, skew 79.8 ps at SS and 69.7 ps at FF; run r08 before its ECO stage: insertion 352.2 ps (open, limit 350), skew 96.1 ps at SS (open; 54.4 ps at the tree stage) and 58.9 ps at FF, port skew and clock slew pass in sign-off
+     - run r07: insertion 363.3 ps at SS, skew 79.8 ps at SS and 69.7 ps at FF; run r08 after its ECO stage: insertion 351.9 ps (open, limit 350), skew 95.9 ps at SS (open; 54.4 ps at the tree stage) and 58.6 ps at FF, port skew and clock slew pass in sign-off
    * - L2
      - 5 of 17 offsets within 15 ps of target at SS, the largest 61.9 ps;
        no offset had a reason from a path.
@@ -248,21 +248,21 @@ with its cause, the fix and the run that shows the result.
        stage. From run r08, the banks and register files have clock runs of
        their own, balanced by delay buffers to 44 ps ahead of the latest
        tap.
-     - run r07: 6 of 16 within 15 ps, largest 32.8 ps; run r08 before its ECO stage: 16 of 16 within 15 ps, -26.8 to -46.1 ps at SS (closed)
+     - run r07: 6 of 16 within 15 ps, largest 32.8 ps; run r08 after its ECO stage: 16 of 16 within 15 ps, -38.0 to -51.0 ps at SS (closed)
    * - L3
      - Setup -34.1 ps at SS on 21 endpoints, drain selection to the remap
        request registers, across the die.
      - high
      - Judged again on the new tree, with the remap table no longer
        clocked early (its address path had 4 ps of setup at 40 ps early).
-     - run r07: -111.0 ps after the detailed route; run r08, with 30 ps of setup margin at global route: -6.7 ps at SS on 2 scan-input endpoints before the ECO stage (open)
+     - run r07: -111.0 ps after the detailed route; run r08, with 30 ps of setup margin at global route: -6.7 ps at SS before the ECO stage; -33.0 ps on 4 host inputs after it, which the shift-mode hold repair buffered (open)
    * - L4
      - Hold -1.2 ps at FF in func, and -53.5 ps in shift on 390 to 532 host
        inputs; the flow repaired hold in func only.
      - high
      - The shift constraints keep the front end's 60 ps minimum input
        delay; the ECO stage repairs hold in func and then in shift.
-     - run r08, with hold repaired in both modes at global route (551 buffers for shift): -2.6 ps at FF on 3 endpoints in func and 5 in shift before the ECO stage (open)
+     - run r08, with hold repaired in both modes at global route (551 buffers for shift) and in the ECO stage: met in both modes, +5.1 ps at FF (closed)
    * - L5
      - Shift constraints: -4.09 ns from the reset pins to the ring outputs
        through the scan-mode reset bypass.
@@ -278,7 +278,7 @@ with its cause, the fix and the run that shows the result.
      - Electrical repair at 20% margins and repeaters on wires over 100 um
        at placement, the tree and global route; the ECO stage repairs what
        the route adds.
-     - run r08 before its ECO stage: electrical passes in sign-off (closed)
+     - run r08 after its ECO stage: electrical passes in sign-off (closed)
    * - L7
      - Static IR drop VDD 7.32% and VSS 17.1% at the south-east register
        files against 2%; each bump was one source point on one strap, and
@@ -293,7 +293,7 @@ with its cause, the fix and the run that shows the result.
        um above its lower edge, against the obstruction of the bank below.
      - medium
      - The banks of a column stand ten M4 tracks (0.48 um) apart.
-     - run r08: no bank marker and no trunk marker; 42 router markers and 15 shorts over two register files, between their grid's M6 straps (open)
+     - run r08: no bank marker and no trunk marker; after the ECO stage 34 routing markers and 10 shorts over u_wf_low, between the register files' M6 straps (open)
    * - L9
      - The hold-buffer check counted 3,894 cells named ``hold<N>`` while
        the repair logs reported 585 and 204.
@@ -301,7 +301,7 @@ with its cause, the fix and the run that shows the result.
      - A hold buffer is a cell that hold repair inserted, by the record of
        each repair stage (``reports/inserted_STAGE.rpt``); the check counts
        those left in the final database.
-     - run r08 before its ECO stage: 3,479 hold buffers by record, all in the final database, 354.1 um2, 4.88%
+     - run r08 after its ECO stage: 3,501 hold buffers by record, all in the final database, 356.3 um2, 4.90%
    * - L10
      - No ``runs/signoff.csv``.
      - low

@@ -142,7 +142,7 @@ delay buffers, 0 to 5      179 to 284  105 to 173
 flops                      280 to 334  182 to 220
 =========================  ==========  ==========
 
-The routed figures of run r07 are in section 3.3.
+The routed figures of run r08 are in section 3.3.
 
 3.2 Scheduled offsets
 ---------------------
@@ -165,19 +165,20 @@ chain crosses one and no lockup latch is needed.
 The block's insertion delay of each clock, from its pin to the registers'
 clock pins on the final layout with extracted parasitics, is given in the
 following table, as late arrivals of the rising edge without the 5%
-derate of the constraints (run r07, flow of commit 72f9611, final database
-before the ECO stage). The integrator's tree balances the block at its
-clock pins against these figures.
+derate of the constraints (run r08, flow of commit cb4e75c with the offset
+trim of commit 097bd0b, final database after the ECO stage). The
+integrator's tree balances the block at its clock pins against these
+figures.
 
 =========  ======  ==========  ==========  ==========
 Clock      Corner  Mean (ps)   Min (ps)    Max (ps)
 =========  ======  ==========  ==========  ==========
-clk_core   SS      293.0       260.5       334.6
-clk_core   FF      202.2       173.4       237.8
-clk_media  SS      164.9       157.0       176.1
-clk_media  FF      105.5       98.4        117.5
-clk_ring   SS      199.8       198.3       201.2
-clk_ring   FF      136.3       134.3       137.6
+clk_core   SS      276.1       237.0       324.9
+clk_core   FF      179.1       157.8       211.8
+clk_media  SS      170.3       163.7       177.5
+clk_media  FF      109.1       103.9       118.6
+clk_ring   SS      212.1       209.3       214.6
+clk_ring   FF      148.5       144.0       151.4
 =========  ======  ==========  ==========  ==========
 
 3.4 Port budgets
@@ -192,7 +193,7 @@ in the following table.
 =====================  ============  ================  ================
 Ports                  Clock         Func (ps)         Shift (ps)
 =====================  ============  ================  ================
-host inputs            clk_core      650 max, 60 min   4000 max, 60 min
+host inputs            clk_core      650 max, 60 min   4000 max, 0 min
 ``host_credit``        clk_core      650 max, 0 min    4000 max, 0 min
 media inputs           clk_media     675 max, 0 min    4000 max, 0 min
 media outputs          clk_media     675 max, 0 min    4000 max, 0 min
@@ -347,21 +348,21 @@ loaded and with the block's SPEF, from the functional constraints without
 their driving cells, since the model writer would count the clock port's
 driver into every arc. The SRAM and register-file arcs rest on their
 typical views, so the models' figures through them are estimates at SS and
-FF. The sizes and checksums of the views of run r07 are given in the
-following table.
+FF. The sizes and checksums of the views of run r08 (after its ECO stage)
+are given in the following table.
 
 ==========================  ============  ==================================================================
 File                        Size (bytes)  SHA-256
 ==========================  ============  ==================================================================
-``wpq_slice.gds``            117,846,560  776851064496fbdfd8bfa063b194748ec63d0abfc03c4d3a88c40ed6e4cb9371
-``wpq_slice.v``               29,803,926  eedcfef5d29f51d942f32ccded5827d49574057997c3e5803d7536aae8915f99
-``wpq_slice.spef``           112,843,016  fa5e1e3aae4557eea296bf11f8bf0da99c2eb16b109d0100b00c8380c0208513
-``wpq_slice.lef``                146,856  b3d7e9665c6bea31a92591e482dac3f01fde1cffb2d867917bf40e12d0f761e7
-``wpq_slice_SS.lib``             631,229  1987c41afef90cacbd57aaac9ca1decf6038fa19df7f035cb7168fb7243f3d21
-``wpq_slice_TT.lib``             630,944  e1bd9c1056a48b3a95d92e971d48b8259f6f4f59196bca5e311ba18620a979d8
-``wpq_slice_FF.lib``             630,469  f3d4d08250a4460f2b436500b0b5a39adb53f78421a81e7700bef4863ef23677
-``wpq_slice_func.sdc``             8,407  0bdfdaff9a40e98fbf5b0fa3462c7fb2613ebc67593a190d5fbfad2c17722382
-``wpq_slice_shift.sdc``            7,964  a792c58a1b105260c53c2ca89e4a2b1475d1156fcdbdcf36a25b4dd5751c0cb5
+``wpq_slice.gds``            117,916,846  1452bc428ad098223e14ba3dfd391b218a2a1f00cc20e8ac41a35f7beaf297e1
+``wpq_slice.v``               29,787,939  8cb5a852316cd9cc71db9720612d288eda12aad20dabd7737488fab237c601c6
+``wpq_slice.spef``           112,402,687  3ac9ef3de04a500f311cbfc04c41aeef28cafe6f8a0161c7800457b90a3b53b3
+``wpq_slice.lef``                146,856  3dc79cec9a4b63295a2b1eb34eb295f220328a8df1ef055b64481b040d7fe64d
+``wpq_slice_SS.lib``             630,699  8a9f87132b841ef021387d1a8808b80751c6ec2a45516959e382fa3d59acbf9f
+``wpq_slice_TT.lib``             630,411  ab3aa19fc06cde9464d71c1d15f652f6965e11fd9e5e79230cafd945aad25673
+``wpq_slice_FF.lib``             629,733  68ae33c9c4415ca38d3159e05e1aa41feb828765e7c08de64dbf6c026325380f
+``wpq_slice_func.sdc``             8,390  aeb33a368a296ac49b4a9b67b5eafe90a2a47040ee081efdb36da197dce17d23
+``wpq_slice_shift.sdc``            7,803  4c650b6c13160f499946baaeb22eceda58f50f84b5abd00ff829259bcfdbc811
 ``wpq_slice.pins.csv``            56,792  09281934e7e7320209fbfff0666c86db89adb8de61d1a5c50055b00c0cacf4ba
 ==========================  ============  ==================================================================
 

@@ -201,6 +201,96 @@ in the second, the kernel ended the stage for want of memory, with the
 router at 32 GB beside the sign-off run. The stage was started again
 alone in the same clone, with the offset trim of commit 097bd0b in place
 of the run's (a late pin at the largest buffer loses the delay buffer
-ahead of it), which took out six delay buffers, at ``u_bank0.u_high``,
-``u_bank3.u_low`` and the four ``clk_media`` register-file pins. Its
-result is not judged in this record.
+ahead of it). That stage took 5,272 s at twelve threads:
+
+* The offset trim took out six delay buffers, at ``u_bank0.u_high``,
+  ``u_bank3.u_low`` and the four ``clk_media`` register-file pins.
+* The repairs inserted 69 cells for slew and 22 for hold, and 203 nets
+  were routed again. The router ran ten iterations (1,820 violations after
+  the first) and left 30 markers (20 spacing, 10 shorts), all on M5 and M6
+  over ``u_wf_low``; the two over ``u_rf_high`` were gone.
+* On the stage's extraction after the route, hold met in both modes (func
+  +4.9 ps at SS and +5.1 ps at FF, shift +19.5 and +5.8 ps), but setup in
+  func read -33.3 ps at SS on three host-input endpoints
+  (``u_ingress.p_data[277]``, ``[259]`` and ``[265]``), TNS -46.9 ps,
+  where the sizing that follows the shift-mode hold repair could not
+  recover them. Before the stage, those paths met.
+
+6 Sign-off After the ECO Stage
+==============================
+
+The chain of ``make signoff`` then ran in the same clone on the ECO
+stage's database: ``make gds``, ``make views``, and side by side
+``make check-views``, ``signoff run`` at twelve jobs, ``make targets`` and
+``make scan-flush``. The clone's ``signoff/pending`` was still run r07's,
+so three checks failed only on rows that no longer matched a miss
+(electrical, ir and drc: "nothing fails under the pending row"), and the
+slack check also on its two hold rows. The verdict:
+
+::
+
+    SIGNOFF FAIL wpq_slice (not signed off): 23 passed; failed: routing, ir,
+    drc, lvs, slack, electrical; open: record; not applicable: lock, frozen,
+    antenna, levels
+
+The misses that remain are given in the following table; the committed
+``signoff/pending`` now holds exactly these rows.
+
+=============  ===================================================================
+Check          Figures
+=============  ===================================================================
+slack          setup -33.0 ps at SS, 4 endpoints, 52.4 ps in all
+               (``host_data[277]`` to ``u_ingress.p_data[277]``); hold met in both
+               modes (+5.1 ps at FF)
+routing        34 markers (M5 and M6 spacing, M6 shorts) and 10 shorts, all over
+               ``u_wf_low``
+lvs            3 shorts at the same place
+record         no ``runs/signoff.csv``
+=============  ===================================================================
+
+Every other check passed on this layout: electrical, ir (VDD 1.57%,
+11.0 mV; VSS 1.64%, 11.5 mV), drc (no marker in 98 of 486 windows),
+clocks (port skew 17.7 ps, clock slew 56.3 ps), crossings, sdc, rebuilt (8
+of 8: the views built from this layout equal those committed from it),
+faults (7 of 7), bench, coverage (99.2% of lines, 98.6% of branches),
+mutants (100% and 95%), gatesim, equiv, rtl, power (96.1 mW at TT) and
+goals.
+
+The own checks on the final database are given in the following table.
+
+======================  ===========================================  ======
+Check                   Figure                                       Result
+======================  ===========================================  ======
+utilization             54.00% placed (53.05% at the floorplan)      fail
+SLVT share              2.01% of 53,071 cells                        pass
+hold buffers            3,501 by record, 356.3 um2, 4.90%            pass
+clk_core insertion      351.9 ps at SS, 228.5 ps at FF               fail
+clk_core skew           95.9 ps at SS (256.0 to 351.9), 58.6 at FF   fail
+scheduled offsets       16 of 16 within 15 ps of -40 ps at SS,       pass
+                        -38.0 to -51.0 ps
+clock slew              func and shift                               pass
+views                   LEF with all 889 ports; SS, TT and FF        pass
+                        models agree with flat timing
+scan flush              all ten chains                               pass
+======================  ===========================================  ======
+
+7 Findings
+==========
+
+* The setup miss after the ECO stage is on host inputs whose hold the
+  shift mode needs buffered (0 ps of minimum input delay for tester pins),
+  while func gives them 650 ps of input delay. The repair in one mode does
+  not see the other; the sizing that follows could not recover 33 ps.
+  Next: repair hold in shift with the functional setup kept in view (both
+  modes timed in one session), or hold buffers that sit after the port
+  register's fan-in split.
+* The routing misses lie over ``u_wf_low`` alone after the ECO stage.
+  Next: a wider M6 pitch in the register files' own grid, or no M6 straps
+  over the files' pin side.
+* The routed tree spreads more than at the tree stage: the latest
+  registers (351.9 ps) are ``u_ingress.w_data`` behind ``u_w_gate``, whose
+  southern part was 128 um from the gate, two trunk hops; the earliest are
+  single registers of ``u_replay`` and ``u_drain_select`` at 256 ps. Next:
+  parts of a gate no more than one hop from it.
+* The placed utilization is 54.00%, 0.002 points over the own check's band;
+  the floorplan's 53.05% is the requirement's start figure.

@@ -24,6 +24,7 @@ r07a   482824f   clock tree  -7.4        -0.029      +8.7       --        --    
 r07    72f9611   routed      -111.0      -1.277      -6.2       0         61     7,225 final
 r08a   8786926   clock tree  -11.0       -0.025      +11.9      --        --     clk_core 334 / 54 ps
 r08    cb4e75c   routed      -6.7        -0.013      -2.6       0         0      7,259 final
+r08e   cb4e75c   ECO         -33.0       -0.052      +5.1       0         0      7,266 final
 =====  ========  ==========  ==========  ==========  =========  ========  =====  ===================
 
 WNS and TNS are those of ``clk_core`` at placement up to r05; r05's global-route
@@ -47,4 +48,7 @@ Run r08a lists the tree stage of run r08 that the run kept (attempt f of
 its record), with the clock tree check's insertion and skew at SS. Run
 r08's figures are the sign-off run's on the detailed route's database,
 before the ECO stage (record ``r08_closing_run.rst``); its DRC column
-counts the sign-off deck's markers, and the router left 42.
+counts the sign-off deck's markers, and the router left 42. Run r08e is
+the same run after its ECO stage (offset trim of commit 097bd0b), judged
+by the chain of ``make signoff``; the routing check counted 34 markers
+(the router's own report, 30).

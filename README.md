@@ -15,20 +15,23 @@ port. It is implemented flat on ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C), with
 The design is not signed off. Run r08 took the frozen RTL through the
 clock structure with macro clock runs and gated taps, the power grid of
 record r07b and hold repair in both modes at global route, to a routed
-layout (record `runs/r08_closing_run.rst`). The figures below are from the
-full `signoff run` in both modes at SS, TT and FF on the detailed route's
-database of run r08, before its ECO stage: `SIGNOFF FAIL`, 24 checks passed; failed: slack, routing, lvs, record, and rebuilt and faults for want of views. The flow is that
-of commit cb4e75c, run in a clone at twelve threads, whose build began with
-run r07's synthesis and floorplan (unchanged by content). The final stage,
-stream-out, own checks and scan flush ran by their scripts on that
-database; the views were not built from it, so the `rebuilt` check and the
-view faults could not run. The ECO stage ran beside that sign-off run and
-was killed by the kernel for memory while it routed; it was started again
-(section 5 of the record). The commits after the run change the offset
-trim of the ECO stage, a comment and the documents. The test command
-(`.ci/run`) passed on a clean clone of commit cb4e75c, run at twelve
-threads beside the layout run; the later commits change no file that it
-uses.
+layout and its ECO stage (record `runs/r08_closing_run.rst`). The figures
+below are from the chain of `make signoff` on the ECO stage's database:
+`make gds`, `make views`, then `make check-views`, a full `signoff run` in
+both modes at SS, TT and FF, `make targets` and `make scan-flush`, side by
+side. Sign-off ended `SIGNOFF FAIL`, 23 checks passed. Its real misses are
+setup in func (-33.0 ps on four host inputs), 34 routing markers and 10
+shorts (3 in LVS) over one register file, and the record; electrical, ir
+and drc failed there only on pending rows of run r07 that no longer
+matched a miss, and `signoff/pending` now holds exactly the rows of run
+r08. The flow is that of commit cb4e75c with the ECO stage's offset trim
+of commit 097bd0b, run in a clone at twelve threads, whose build began
+with run r07's synthesis and floorplan (unchanged by content). A sign-off
+run on the routed database before the ECO stage is in the record too
+(setup -6.7 ps, hold -2.6 ps). The test command (`.ci/run`) passed on a
+clean clone of commit cb4e75c, run at twelve threads beside the layout
+run; the later commits change the ECO stage's offset trim, a comment, the
+views and the documents, none of which it uses.
 
 ### RTL freeze and outline
 
@@ -45,29 +48,29 @@ review or a failing test.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, `clk_core` at SS | 1.0 GHz | WNS -6.7 ps on 2 endpoints (`scan_in[6]` to a scan input), TNS -0.013 ns (sign-off, before the ECO stage); r07: -111.0 ps | r08 |
-| Hold, both modes | met at SS and FF | -2.6 ps at FF on 3 endpoints in func and 5 in shift (before the ECO stage) | r08 |
+| Clock, `clk_core` at SS | 1.0 GHz | WNS -33.0 ps on 4 endpoints (`host_data[277]` to `u_ingress.p_data[277]`), TNS -0.052 ns; -6.7 ps before the ECO stage; r07: -111.0 ps | r08 |
+| Hold, both modes | met at SS and FF | met: +5.1 ps at FF in func and shift | r08 |
 | Sustained drain (`bench_drain_gbps`) | at least 10.6 GB/s | 10.651 GB/s | bench `workload` |
-| Placed cells | about 50,000 | 52,986 cells in the final database | r08 |
+| Placed cells | about 50,000 | 53,071 cells in the final database | r08 |
 | Utilization | 53% at the start | 53.05% at the floorplan; 54.00% placed, just outside the own check's band of 53 +- 1% | r08 |
 | Outline | die height 1.5 times width | 1.4998, 45,826.8 um2 (goals) | r08 |
 | Layers | routing to M7, M8 and M9 power | as given | r08 |
-| SLVT share | at most 25% of cells | 2.02% | r08 |
+| SLVT share | at most 25% of cells | 2.01% | r08 |
 | Static IR drop | at most 2% per rail | VDD 1.57% (11.0 mV), VSS 1.64% (11.5 mV); r07: 1.78%, 2.01% | r08 |
-| `clk_core` insertion | at most 350 ps | 352.2 ps at SS (r07: 363.3) | r08 |
-| `clk_core` skew, flops without an offset | at most 80 ps | 96.1 ps at SS, 58.9 ps at FF (r07: 79.8, 69.7) | r08 |
-| Scheduled offsets | at most 60 ps, within 15 ps of target at SS | 16 of 16 within target, -26.8 to -46.1 ps at SS (r07: 6 of 16) | r08 |
-| Hold-buffer area | under 10% of cell area | 4.88% (3,479 cells, 354.1 um2) | r08 |
-| Port skew, clock slew | sign-off limits | pass | r08 |
+| `clk_core` insertion | at most 350 ps | 351.9 ps at SS (r07: 363.3) | r08 |
+| `clk_core` skew, flops without an offset | at most 80 ps | 95.9 ps at SS, 58.6 ps at FF (r07: 79.8, 69.7) | r08 |
+| Scheduled offsets | at most 60 ps, within 15 ps of target at SS | 16 of 16 within target, -38.0 to -51.0 ps at SS (r07: 6 of 16) | r08 |
+| Hold-buffer area | under 10% of cell area | 4.90% (3,501 cells, 356.3 um2) | r08 |
+| Port skew, clock slew | sign-off limits | pass (17.7 ps, 56.3 ps) | r08 |
 | Electrical (slew, capacitance, fanout) | sign-off limits | pass (r07: 14 slew pins) | r08 |
 | Global-route overflow | 0 | 0 | r08 |
-| Detailed-route violations | 0 | 42 on M5 to M7, 40 over `u_wf_low` and 2 over `u_rf_high`, between the register files' own M6 straps | r08 |
-| DRC, LVS | no class beyond a stock block's | DRC passes (no marker in the 98 of 486 windows that the deck ran); LVS: 4 shorts at the router's markers | r08 |
+| Detailed-route violations | 0 | 34 in the routing check (the router's report: 30), on M5 and M6 over `u_wf_low` | r08 |
+| DRC, LVS | no class beyond a stock block's | DRC passes (no marker in the 98 of 486 windows that the deck ran); LVS: 3 shorts at the router's markers | r08 |
 | Bench runs | every run passes | 17 of 17 items | r08 sign-off |
 | Coverage | 90% of lines and branches | 99.2% of lines, 98.6% of branches, no exclusion | r08 sign-off |
 | Mutants | 26 of 30 and 14 of 20 | 100% and 95% (one control survivor, `GAP_COUNT` bit 19) | r08 sign-off |
 | Scan flush | every chain | all ten chains on the final netlist | r08 |
-| Hand-off views | read back and agree with flat timing | run r07's views; not built from r08 | r07 |
+| Hand-off views | read back and agree with flat timing | LEF with all 889 ports; SS, TT and FF models pass; `rebuilt` 8 of 8 | r08 |
 
 ### Closed
 
@@ -79,14 +82,15 @@ review or a failing test.
   measured tap balance, and clock runs of their own for the banks and
   register files. Port skew and clock slew within sign-off's limits.
 - The scheduled offsets: 16 of 16 within 15 ps of target at SS on the
-  routed layout (integration notes 3.2, `reports/offsets.rst`).
+  final layout (integration notes 3.2, `reports/offsets.rst`).
 - The power grid and bump model (integration notes 4): both rails under 2%.
-- Electrical limits on the routed layout, with margins before routing.
+- Hold in both modes and the electrical limits on the routed layout.
 - Hold repair in both modes from global route on, and hold buffers counted
   by the repair stages' own records.
 - The shift-mode reset constraint (specification 2.4).
-- The hand-off views (`make views`) and their checks (`make check-views`),
-  with faults registered for sign-off (run r07's views).
+- The hand-off views (`make views`) of run r08 and their checks (`make
+  check-views`), compared by sign-off's `rebuilt` check, with faults
+  registered for sign-off (7 of 7).
 - The ordering rule under back-to-back same-block writes during merges,
   including a write in stage L in the cycle that the read data merges: bench
   run `ordering` (seed 2) with the checks `merge_data_current`,
@@ -102,22 +106,22 @@ review or a failing test.
 
 ### Open
 
-- Setup -6.7 ps and hold -2.6 ps before the ECO stage, whose result is not
-  yet judged.
-- 42 router markers, 15 shorts in sign-off's routing check and 4 in LVS,
-  40 of the markers over `u_media_port.u_wf_low` (118 to 127 um, 21 to
-  25 um) and 2 over `u_rf_high`, on nets that cross a register file on M6
-  to the next one's pins (tied write masks, shared addresses), where the
-  register files' own grid puts M6 straps every 1.08 um. The ECO stage
-  routes those nets again; the next fix is a wider M6 pitch there.
-- `clk_core` skew 96.1 ps at SS after routing (54.4 ps at the tree stage)
-  and insertion 352.2 ps against 350 ps.
+- Setup -33.0 ps at SS on four host inputs after the ECO stage: the
+  shift mode's hold repair buffered them (tester pins have no minimum
+  input delay in shift), and the functional sizing after it could not
+  recover them.
+- 34 routing markers and 10 shorts (3 in LVS) over `u_media_port.u_wf_low`,
+  on nets that cross it on M6 to `u_wf_high`'s pins (tied write masks,
+  shared addresses), between the register files' own M6 straps every
+  1.08 um. The next fix is a wider M6 pitch there.
+- `clk_core` skew 95.9 ps at SS after routing (54.4 ps at the tree stage)
+  and insertion 351.9 ps against 350 ps; the latest registers sit behind
+  `u_w_gate`, two trunk hops from the gate.
 - Placed utilization 54.00%, 0.002 points over the own check's band.
-- The views were not rebuilt from run r08, so `rebuilt` and the view faults
-  did not run.
 - Mutant survivor `GAP_COUNT` bit 19: its carry needs about 18 hours of
   bench time in the full slice; the `event_count` unit bench reaches it.
 - No `runs/signoff.csv`: the record check fails until the block closes.
+- No release 1.0: the block is not signed off.
 
 ## Use
 
