@@ -156,7 +156,7 @@ kept 4 ps of setup at 40 ps early, so the table is hung level with the
 flops. The offset table with every pin, its reason, target and achieved
 value at SS and FF is written from the final database by
 ``scripts/check_targets/clock_tree.tcl`` into ``reports/offsets.rst`` and
-is reproduced in the run record of r07. No flop has an offset, so no scan
+is reproduced in the run record of r08. No flop has an offset, so no scan
 chain crosses one and no lockup latch is needed.
 
 3.3 Insertion delay for the integrator
@@ -257,9 +257,11 @@ Liberty view and the 1.0 mW that the specification gives), within 8.4 um
 of width, and their own grid carries that current from the mesh to every M4
 stripe. East of x = 130 um, where the register files, the remap table and
 the media-port logic draw their current from bumps 25 to 50 um away, M7
-holds a pair every 2.16 um, and power takes 15.7% of M7 in all. The layout
-of run r07 was built with the grid before these two additions (M7 ladders
-every 10.8 um, no M6 in the register files' grid).
+holds a pair every 2.16 um, and power takes 15.7% of M7 in all. Run r08 is
+the first layout with this grid; run r07's had M7 ladders every 10.8 um and
+no M6 in the register files' grid. The M6 straps over the register files
+leave one signal track between straps, and in run r08 the router's
+remaining markers and shorts lie there, over ``u_wf_low``.
 
 4.2 Bumps
 ---------
@@ -280,16 +282,15 @@ sign-off configuration.
 
 The limit is 2% of 0.7 V, 14 mV, for each rail, all of it the block's: the
 analysis feeds the block at the bumps, so the controller's own drop to the
-bumps comes on top and is not part of this figure. The drop of run r07,
-with its earlier grid, is given in the following table. The present grid
-read 1.62% on VDD and 1.65% on VSS on the r06 placement (run record
-r07b).
+bumps comes on top and is not part of this figure. The drop of run r08
+after its ECO stage is given in the following table (run r07, with the
+earlier grid: 1.78% and 2.01%).
 
 =====  =====================  ====================================
 Rail   Drop                   Worst instance
 =====  =====================  ====================================
-VDD    1.78% (12.4 mV)        ``u_media_port.u_rf_high.u_macro``
-VSS    2.01% (14.1 mV)        ``u_media_port.u_rf_high.u_macro``
+VDD    1.57% (11.0 mV)        ``u_media_port.u_rf_high.u_macro``
+VSS    1.64% (11.5 mV)        ``u_media_port.u_rf_low.u_macro``
 =====  =====================  ====================================
 
 5 Scan
