@@ -29,9 +29,8 @@ of commit 097bd0b, run in a clone at twelve threads, whose build began
 with run r07's synthesis and floorplan (unchanged by content). A sign-off
 run on the routed database before the ECO stage is in the record too
 (setup -6.7 ps, hold -2.6 ps). The test command (`.ci/run`) passed on a
-clean clone of commit cb4e75c, run at twelve threads beside the layout
-run; the later commits change the ECO stage's offset trim, a comment, the
-views and the documents, none of which it uses.
+clean clone of commit feb34c1 in 23 minutes at twelve threads; the later
+commits change documents only.
 
 ### RTL freeze and outline
 
