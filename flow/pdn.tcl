@@ -95,12 +95,16 @@ add_pdn_connect -grid rams -layers {M4 M5}
 # core's 5.4 um pitch leaves each 8.4 um wide file one M5 strap per rail.
 # Their own grid puts M5 and M6 straps every 1.08 um and M7 straps every
 # 2.16 um over them, which carries that current from the mesh to every M4
-# stripe.
+# stripe. The M6 straps are 0.160 um wide, 0.380 um apart: at 0.288 um and
+# 0.252 um (run r08) they left one signal track in each gap, and the
+# router's last markers and shorts of run r08 lay in those gaps over
+# u_wf_low, on nets that cross it on M6 to u_wf_high. Each gap now holds
+# about four tracks, and each M5 strap keeps its via to every M6 strap.
 set regfile_masters [lsearch -all -inline $macro_masters fakeregfile*]
 define_pdn_grid -name regfiles -macro -cells $regfile_masters -voltage_domains CORE \
   -halo [list $halo $halo $halo $halo]
 add_pdn_stripe -grid regfiles -layer M5 -width 0.120 -spacing 0.072 -pitch 1.08 -offset 0.300
-add_pdn_stripe -grid regfiles -layer M6 -width 0.288 -spacing 0.252 -pitch 1.08 -offset 0.300
+add_pdn_stripe -grid regfiles -layer M6 -width 0.160 -spacing 0.380 -pitch 1.08 -offset 0.300
 add_pdn_stripe -grid regfiles -layer M7 -width 0.544 -spacing 0.512 -pitch 2.16 -offset 0.300
 add_pdn_connect -grid regfiles -layers {M4 M5}
 add_pdn_connect -grid regfiles -layers {M5 M6}
