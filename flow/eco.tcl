@@ -30,19 +30,8 @@ proc read_extraction {odb spef} {
   read_spef -corner fast $spef
 }
 
-# Modes follow one another in the session, since a second mode added here
-# with set_mode and define_scene leaves the first one's scenes untimed. The
-# shift constraints are read over the functional ones. Going back, the reset
-# pins lose the case analysis that only the shift constraints set.
-proc load_mode {mode} {
-  if {$mode eq "shift"} {
-    read_sdc $::env(SHIFT_SDC)
-  } else {
-    unset_case_analysis [get_ports {rst_core_n rst_media_n rst_ring_n}]
-    uplevel #0 [list source $::flow_dir/constraints.tcl]
-  }
-  set ::mode $mode
-}
+source [file join $flow_dir modes.tcl]
+source [file join $flow_dir hold_trim.tcl]
 
 proc report_state {file} {
   set report [open $file a]
@@ -159,10 +148,13 @@ repair_timing -hold -hold_margin 5
 record_inserted $before hold $inserted_report
 
 # The shift repair sees only the shift clocks, so functional setup is checked
-# again. Sizing alone is used, because removing buffers would take out the
-# hold buffers just inserted.
+# again: hold buffers on paths short of setup are made faster as far as hold
+# in both modes allows (hold_trim.tcl), and sizing alone follows, because
+# removing buffers would take out the hold buffers just inserted.
 load_mode func
 set_dont_use [get_lib_cells {HB*_ASAP7_75t_R HB*_ASAP7_75t_L}]
+file delete $reports/hold_trim_eco.rpt
+hold_trim 10 5 $reports/hold_trim_eco.rpt
 if {[sta::worst_slack_cmd max] < 0} {
   set before [instance_names]
   repair_timing -setup -setup_margin 0 -sequence "sizeup,swap"

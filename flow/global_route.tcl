@@ -52,16 +52,21 @@ record_inserted $before hold $inserted
 # ones. The tester pins have no minimum input delay there, against 60 ps for
 # the host inputs in func, and on the global-route estimate of run r08 the
 # shift mode missed hold at FF on 533 endpoints, at the ingress port
-# registers (about -39 ps at their data inputs). Repaired here, the buffers are routed with the
-# rest. The functional constraints are then read again, and setup is
-# repaired by sizing alone, which keeps the hold buffers.
-read_sdc $::env(SHIFT_SDC)
+# registers (about -39 ps at their data inputs). Repaired here, the buffers
+# are routed with the rest. Back in the functional mode, hold buffers on
+# paths short of setup are made faster as far as hold in both modes allows
+# (hold_trim.tcl), and setup is then repaired by sizing alone, which keeps
+# the hold buffers.
+source [file join [file dirname [info script]] modes.tcl]
+source [file join [file dirname [info script]] hold_trim.tcl]
+load_mode shift
 set before [instance_names]
 repair_timing -hold -hold_margin 10
 record_inserted $before hold $inserted
-unset_case_analysis [get_ports {rst_core_n rst_media_n rst_ring_n}]
-source [file join [file dirname [info script]] constraints.tcl]
+load_mode func
 set_dont_use [get_lib_cells {HB*_ASAP7_75t_R HB*_ASAP7_75t_L}]
+file delete $reports/hold_trim_grt.rpt
+hold_trim 30 10 $reports/hold_trim_grt.rpt
 if {[sta::worst_slack_cmd max] < 0.030e-9} {
   set before [instance_names]
   repair_timing -setup -setup_margin 30 -sequence "sizeup,swap"
