@@ -10,10 +10,15 @@
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
+# A tap's tree spans at most tap_span um. At 80 um (run r08) the tree
+# builder's upper nets ran unbuffered over up to 67 um, and routed they came
+# out far above the estimate: a level-one net of u_w_gate's first part,
+# 25 fF estimated, was 38 fF and 162 um routed, and its 24 flops came
+# 28 ps later than at the tree stage, the latest of the block.
 set trunk_master    BUFx16f_ASAP7_75t_L
 set trunk_spacing   125.0
 set tap_sink_limit  400
-set tap_span        80.0
+set tap_span        50.0
 
 # ----------------------------------------------------------------------------
 # Sites for fixed buffers

@@ -87,6 +87,48 @@ set clock_taps [lmap tap $clock_taps {
 }]
 utl::info FLW 67 "[dict size $bypass] tap buffers taken out"
 
+# The tree builder leaves a flop here and there on a net that also feeds
+# buffers of the tree, a stage above its neighbours: in each of column 2's
+# taps of run r08 one flop came 26 to 30 ps before its tap's mean
+# (u_replay.slot_addr[459] on clknet_1_0__leaf_clk_core_tap2_6_1_out, beside
+# three leaf buffers), and the earliest of them set the skew. Each such flop
+# moves to the output of the nearest of those buffers.
+set lowered 0
+foreach net [$block getNets] {
+  if {![string match clknet_* [$net getName]]} {
+    continue
+  }
+  set buffers {}
+  set flops {}
+  foreach iterm [clock_sinks $net] {
+    set master [[$iterm getInst] getMaster]
+    if {[string match BUF* [$master getName]]} {
+      lappend buffers [$iterm getInst]
+    } elseif {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
+      lappend flops $iterm
+    }
+  }
+  if {[llength $buffers] == 0 || [llength $flops] == 0} {
+    continue
+  }
+  foreach iterm $flops {
+    lassign [inst_point [$iterm getInst]] x y
+    set nearest ""
+    foreach buffer $buffers {
+      lassign [inst_point $buffer] bx by
+      set distance [expr {abs($bx - $x) + abs($by - $y)}]
+      if {$nearest eq "" || $distance < $best} {
+        set nearest $buffer
+        set best $distance
+      }
+    }
+    $iterm disconnect
+    $iterm connect [[$nearest findITerm Y] getNet]
+    incr lowered
+  }
+}
+utl::info FLW 68 "$lowered flops moved from a net of the tree's buffers to a leaf"
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_clock_nets
