@@ -127,7 +127,7 @@ foreach net [$block getNets] {
     incr lowered
   }
 }
-utl::info FLW 68 "$lowered flops moved from a net of the tree's buffers to a leaf"
+utl::info FLW 45 "$lowered flops moved from a net of the tree's buffers to a leaf"
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
