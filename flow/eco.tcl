@@ -254,17 +254,39 @@ destroy_wires [dict keys $reroute]
 set drc_report $reports/eco_drc.rpt
 
 # A routed block can stop the router with DRT-1231, a pin without an access
-# point, on a net that was not touched. Its wires are destroyed as well and
-# the route is run once more.
+# point, on a net that was not touched (run r09: u_ingress.t_data[155]_reg/D
+# in the router's third iteration). The message names the pin, and only in
+# the log, so the route's log is kept with tee. The wires of the pin's net
+# are destroyed as well and the route is run once more.
+proc blocked_nets {log_file} {
+  set handle [open $log_file]
+  set text [read $handle]
+  close $handle
+  set names {}
+  foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+    set slash [string last / $pin]
+    set inst  [$::block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      lappend names [[$iterm getNet] getName]
+    }
+  }
+  foreach {match name} [regexp -all -inline {DRT-1231[^\n]*?net (\S+)} $text] {
+    lappend names $name
+  }
+  return [lsort -unique $names]
+}
+
+set route_log $reports/eco_route.log
 if {[dict size $reroute] == 0} {
   set drc [open $drc_report w]
   puts $drc "No net changed, so the detailed route was not run."
   close $drc
-} elseif {[catch {detailed_route -output_drc $drc_report -droute_end_iter 10 -verbose 1} message]} {
-  set blocked {}
-  foreach {match name} [regexp -all -inline {DRT-1231[^\n]*?net (\S+)} $message] {
-    lappend blocked $name
-  }
+} elseif {[catch {tee -file $route_log {detailed_route -output_drc $drc_report -droute_end_iter 10 -verbose 1}} message]} {
+  set blocked [blocked_nets $route_log]
   if {[llength $blocked] == 0} {
     error $message
   }
