@@ -236,8 +236,10 @@ with its cause, the fix and the run that shows the result.
        bisection, the tree builder below the taps, measured tap balance
        (integration notes 3.1). From run r08, each clock gate stands at the
        centre of its registers, which are cut into taps like a column's:
-       as one tap, a gate's 512 registers spread over 105 ps.
-     - run r07: insertion 363.3 ps at SS, skew 79.8 ps at SS and 69.7 ps at FF; run r08 after its ECO stage: insertion 351.9 ps (open, limit 350), skew 95.9 ps at SS (open; 54.4 ps at the tree stage) and 58.6 ps at FF, port skew and clock slew pass in sign-off
+       as one tap, a gate's 512 registers spread over 105 ps. From run r09,
+       a tap spans at most 50 um, and a flop left beside buffers of the
+       tree moves to a leaf.
+     - run r08 after its ECO stage: insertion 351.9 ps, skew 95.9 ps at SS; run r09 on the routed database: insertion 326.3 ps at SS, skew 45.5 ps at SS and 36.8 ps at FF, port skew and clock slew pass in sign-off (closed)
    * - L2
      - 5 of 17 offsets within 15 ps of target at SS, the largest 61.9 ps;
        no offset had a reason from a path.
@@ -248,21 +250,21 @@ with its cause, the fix and the run that shows the result.
        stage. From run r08, the banks and register files have clock runs of
        their own, balanced by delay buffers to 44 ps ahead of the latest
        tap.
-     - run r07: 6 of 16 within 15 ps, largest 32.8 ps; run r08 after its ECO stage: 16 of 16 within 15 ps, -38.0 to -51.0 ps at SS (closed)
+     - run r08 after its ECO stage: 16 of 16 within 15 ps, -38.0 to -51.0 ps at SS; run r09 on the routed database before its ECO stage: 13 of 16, three clk_media register-file pins at -18.9 to -20.5 ps, whose delay buffers the ECO stage's trim takes out (open until the ECO stage runs)
    * - L3
      - Setup -34.1 ps at SS on 21 endpoints, drain selection to the remap
        request registers, across the die.
      - high
      - Judged again on the new tree, with the remap table no longer
        clocked early (its address path had 4 ps of setup at 40 ps early).
-     - run r07: -111.0 ps after the detailed route; run r08, with 30 ps of setup margin at global route: -6.7 ps at SS before the ECO stage; -33.0 ps on 4 host inputs after it, which the shift-mode hold repair buffered (open)
+     - run r08: -33.0 ps on 4 host inputs after the ECO stage, which the shift-mode hold repair buffered; run r09, with the hold trim after each shift-mode hold repair: setup met in both modes at every corner, +3.9 ps at SS (closed)
    * - L4
      - Hold -1.2 ps at FF in func, and -53.5 ps in shift on 390 to 532 host
        inputs; the flow repaired hold in func only.
      - high
      - The shift constraints keep the front end's 60 ps minimum input
        delay; the ECO stage repairs hold in func and then in shift.
-     - run r08, with hold repaired in both modes at global route (551 buffers for shift) and in the ECO stage: met in both modes, +5.1 ps at FF (closed)
+     - run r08, with hold repaired in both modes at global route and in the ECO stage: met in both modes, +5.1 ps at FF; run r09 before its ECO stage: -1.8 ps at SS and -2.2 ps at FF on 12 endpoints, for the ECO stage's repair (open until it runs)
    * - L5
      - Shift constraints: -4.09 ns from the reset pins to the ring outputs
        through the scan-mode reset bypass.
@@ -270,7 +272,7 @@ with its cause, the fix and the run that shows the result.
      - The tester holds the resets inactive through shift (specification
        2.4), and the shift constraints hold the reset pins by case
        analysis in that mode alone.
-     - run r08: no reset path in shift; crossings and sdc pass in sign-off
+     - runs r08 and r09: no reset path in shift; crossings and sdc pass in sign-off
    * - L6
      - 51 pins over the 320 ps slew limit, worst 400.5 ps, after the
        detailed route.
@@ -278,7 +280,7 @@ with its cause, the fix and the run that shows the result.
      - Electrical repair at 20% margins and repeaters on wires over 100 um
        at placement, the tree and global route; the ECO stage repairs what
        the route adds.
-     - run r08 after its ECO stage: electrical passes in sign-off (closed)
+     - run r08 after its ECO stage: electrical passes in sign-off; run r09 before its ECO stage: one pin 17.6 ps over, for the ECO stage's repair (open until it runs)
    * - L7
      - Static IR drop VDD 7.32% and VSS 17.1% at the south-east register
        files against 2%; each bump was one source point on one strap, and
@@ -287,13 +289,13 @@ with its cause, the fix and the run that shows the result.
      - Mesh of nine straps per rail in every 50 um on M8 and M9, each bump
        a 16 um pad over three straps, M7 ladders every 10.8 um, a grid of
        its own over each register file (integration notes 4).
-     - run r08 with the grid of record r07b: VDD 1.57%, VSS 1.64% (closed)
+     - run r08 with the grid of record r07b: VDD 1.57%, VSS 1.64%; run r09 with the register files' M6 straps at 0.160 um: VDD 1.65%, VSS 1.69% (closed)
    * - L8
      - Six M4 spacing markers, each at the first read pin of a bank, 0.048
        um above its lower edge, against the obstruction of the bank below.
      - medium
      - The banks of a column stand ten M4 tracks (0.48 um) apart.
-     - run r08: no bank marker and no trunk marker; after the ECO stage 34 routing markers and 10 shorts over u_wf_low, between the register files' M6 straps (open)
+     - run r08: no bank marker; 34 routing markers and 10 shorts over u_wf_low, between the register files' M6 straps; run r09, with those straps at 0.160 um and 0.380 um apart: 0 router markers, routing and lvs pass in sign-off (closed)
    * - L9
      - The hold-buffer check counted 3,894 cells named ``hold<N>`` while
        the repair logs reported 585 and 204.
@@ -301,7 +303,7 @@ with its cause, the fix and the run that shows the result.
      - A hold buffer is a cell that hold repair inserted, by the record of
        each repair stage (``reports/inserted_STAGE.rpt``); the check counts
        those left in the final database.
-     - run r08 after its ECO stage: 3,501 hold buffers by record, all in the final database, 356.3 um2, 4.90%
+     - run r08 after its ECO stage: 3,501 hold buffers by record, 356.3 um2, 4.90%; run r09 on the routed database: 3,511 by record, all in the database, 4.88%
    * - L10
      - No ``runs/signoff.csv``.
      - low

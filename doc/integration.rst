@@ -103,7 +103,9 @@ trunk            from the root to the middle of the taps, then one spine
                  per floorplan column (west logic, low channel, high
                  channel, east logic) at the taps' middle height
 taps             each column cut in halves at the median sink across its
-                 longer side, to at most 400 sinks over at most 80 um
+                 longer side, to at most 400 sinks over at most 50 um (80 um
+                 up to run r08, whose upper tree nets then routed far above
+                 their estimate)
 clock gates      each ingress clock gate fed from the root, because the gate
                  takes about two stages more than a tap; the gate stands at
                  the centre of its registers, which are cut into taps as a
@@ -122,27 +124,34 @@ register files   the pins of each clock share one run from that clock's
 remap table      taken off the net before the tree and hung afterwards on a
                  buffer of its own beside the pin, on a net of the tree
                  builder, level with the flops
+leaf rule        a flop that the tree builder leaves on a net that also
+                 feeds buffers of the tree moves to the nearest of those
+                 buffers' outputs, level with its neighbours
 ===============  ==========================================================
 
 The insertion budget of ``clk_core``, on the placement estimate of run
-r08's tree stage (flow of commit 8786926), is given in the following table,
-as late arrivals of the rising edge at the output of each level.
+r09's tree stage (flow of commit 45eb638), is given in the following table,
+as late arrivals of the rising edge at the output of each level. The tree
+builder's root buffer on each tap net takes the place of the tap buffer,
+so that the runs end at the tree.
 
 =========================  ==========  ==========
 Level                      SS (ps)     FF (ps)
 =========================  ==========  ==========
 root buffer at the pin     33          18
-middle of the taps         113         78
-column spines              158 to 170  103 to 114
-gate runs from the root    76 to 92    49 to 63
-clock gates                111 to 129  66 to 81
-gate buffers               147 to 167  84 to 100
-tap feeds before balance   156 to 229  --
-delay buffers, 0 to 5      179 to 284  105 to 173
-flops                      280 to 334  182 to 220
+middle of the taps         104         70
+column spines              149 to 159  95 to 106
+gate runs from the root    72 to 86    45 to 58
+clock gates                107 to 123  63 to 76
+gate buffers               145 to 164  81 to 96
+delay buffers (235)        177 to 300  100 to 182
+flops                      310 to 339  182 to 225
 =========================  ==========  ==========
 
-The routed figures of run r08 are in section 3.3.
+The routed figures of run r08's final database, from which the committed
+views come, are in section 3.3. On run r09's routed layout, before its
+ECO stage, the flops of ``clk_core`` arrived at 280.8 to 326.3 ps at SS
+and 174.0 to 210.9 ps at FF (record of run r09).
 
 3.2 Scheduled offsets
 ---------------------
@@ -242,7 +251,8 @@ Layer  Width (um)  Pitch (um)  Use
 M1     0.018       row         rails
 M2     0.018       row         rails
 M5     0.120       5.4         straps; every 1.08 um over the register files
-M6     0.288       5.4         straps; every 1.08 um over the register files
+M6     0.288       5.4         straps; 0.160 um wide every 1.08 um over the
+                               register files
 M7     0.544       21.6        ladders from M6 to M8; every 2.16 um east of
                                x = 130 um and over the register files
 M8     1.600       5.556       mesh
@@ -259,9 +269,12 @@ stripe. East of x = 130 um, where the register files, the remap table and
 the media-port logic draw their current from bumps 25 to 50 um away, M7
 holds a pair every 2.16 um, and power takes 15.7% of M7 in all. Run r08 is
 the first layout with this grid; run r07's had M7 ladders every 10.8 um and
-no M6 in the register files' grid. The M6 straps over the register files
-leave one signal track between straps, and in run r08 the router's
-remaining markers and shorts lie there, over ``u_wf_low``.
+no M6 in the register files' grid. In run r08 the M6 straps over the
+register files were 0.288 um wide and 0.252 um apart, which left one
+signal track in each gap, and the router's remaining markers and shorts
+lay there, over ``u_wf_low``. From run r09 they are 0.160 um wide and
+0.380 um apart, about four tracks a gap, and each M5 strap keeps its via
+to every M6 strap.
 
 4.2 Bumps
 ---------
@@ -292,6 +305,10 @@ Rail   Drop                   Worst instance
 VDD    1.57% (11.0 mV)        ``u_media_port.u_rf_high.u_macro``
 VSS    1.64% (11.5 mV)        ``u_media_port.u_rf_low.u_macro``
 =====  =====================  ====================================
+
+On run r09's routed layout, with the register files' narrower M6 straps,
+sign-off read VDD 1.65% (11.5 mV) and VSS 1.69% (11.8 mV) at the same
+two register files.
 
 5 Scan
 ======

@@ -25,6 +25,8 @@ r07    72f9611   routed      -111.0      -1.277      -6.2       0         61    
 r08a   8786926   clock tree  -11.0       -0.025      +11.9      --        --     clk_core 334 / 54 ps
 r08    cb4e75c   routed      -6.7        -0.013      -2.6       0         0      7,259 final
 r08e   cb4e75c   ECO         -33.0       -0.052      +5.1       0         0      7,266 final
+r09a   45eb638   clock tree  -16.9       -0.045      +4.2       --        --     clk_core 339 / 29 ps
+r09    45eb638   routed      +3.9        0           -2.2       0         0      7,303 final
 =====  ========  ==========  ==========  ==========  =========  ========  =====  ===================
 
 WNS and TNS are those of ``clk_core`` at placement up to r05; r05's global-route
@@ -52,3 +54,9 @@ counts the sign-off deck's markers, and the router left 42. Run r08e is
 the same run after its ECO stage (offset trim of commit 097bd0b), judged
 by the chain of ``make signoff``; the routing check counted 34 markers
 (the router's own report, 30).
+
+Run r09a lists the tree stage of run r09, with the clock tree check's
+insertion and skew at SS. Run r09's figures are the sign-off run's on the
+detailed route's database (record ``r09_closing_run.rst``): its ECO stage
+stopped in the router, so no ECO row follows; the router and the
+sign-off deck left no marker.

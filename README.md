@@ -8,29 +8,33 @@ start-gap wear-levelling table, and writes whole blocks to a 128-bit media
 port. It is implemented flat on ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C), with
 13 SRAM macros and three asynchronous clocks.
 
-![routed layout, run r08](runs/r08_layout.png)
+![routed layout, run r09](runs/r09_layout.png)
 
 ## Status
 
-The design is not signed off. Run r08 took the frozen RTL through the
-clock structure with macro clock runs and gated taps, the power grid of
-record r07b and hold repair in both modes at global route, to a routed
-layout and its ECO stage (record `runs/r08_closing_run.rst`). The figures
-below are from the chain of `make signoff` on the ECO stage's database:
-`make gds`, `make views`, then `make check-views`, a full `signoff run` in
-both modes at SS, TT and FF, `make targets` and `make scan-flush`, side by
-side. Sign-off ended `SIGNOFF FAIL`, 23 checks passed. Its real misses are
-setup in func (-33.0 ps on four host inputs), 34 routing markers and 10
-shorts (3 in LVS) over one register file, and the record; electrical, ir
-and drc failed there only on pending rows of run r07 that no longer
-matched a miss, and `signoff/pending` now holds exactly the rows of run
-r08. The flow is that of commit cb4e75c with the ECO stage's offset trim
-of commit 097bd0b, run in a clone at twelve threads, whose build began
-with run r07's synthesis and floorplan (unchanged by content). A sign-off
-run on the routed database before the ECO stage is in the record too
-(setup -6.7 ps, hold -2.6 ps). The test command (`.ci/run`) passed on a
-clean clone of commit feb34c1 in 23 minutes at twelve threads; the later
-commits change documents only.
+The design is not signed off. Run r09 (record `runs/r09_closing_run.rst`)
+took the frozen RTL with three changes to the flow: the register files'
+M6 power straps at 0.160 um, a hold trim after each shift-mode hold
+repair, and clock taps of at most 50 um. It reached a routed layout with
+no router marker; its ECO stage then stopped in the router (DRT-1231,
+a pin without an access point, which the stage's handler did not catch;
+fixed in commit caa8e52) and wrote no database. The figures below are
+those of a full `signoff run` at SS, TT and FF in both modes on the
+detailed route's database, with the own target checks and the scan flush
+run by their scripts on it; the views were not built from it. The flow
+is that of commit 45eb638, run in a clone at twelve threads, whose build
+began with run r08's synthesis and floorplan (unchanged by content).
+
+Sign-off ended `SIGNOFF FAIL`, 25 checks passed. Its real misses are hold
+by 2.2 ps at most (10 endpoints at SS, 2 at FF, alike in both modes) and
+one pin 17.6 ps over the slew limit, both of which the ECO stage repairs,
+and the record. `rebuilt` and four view faults could not run without
+views. Routing, LVS, DRC, IR, setup in both modes at every corner,
+clocks, crossings and the rest pass. `signoff/pending` holds exactly
+these rows. The test command (`.ci/run`) passed on a clean clone of
+commit 45eb638 at twelve threads, run at low priority beside the router;
+the later commits change the ECO stage's route handler, a message number
+and documents.
 
 ### RTL freeze and outline
 
@@ -47,49 +51,53 @@ review or a failing test.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, `clk_core` at SS | 1.0 GHz | WNS -33.0 ps on 4 endpoints (`host_data[277]` to `u_ingress.p_data[277]`), TNS -0.052 ns; -6.7 ps before the ECO stage; r07: -111.0 ps | r08 |
-| Hold, both modes | met at SS and FF | met: +5.1 ps at FF in func and shift | r08 |
+| Clock, `clk_core` at SS | 1.0 GHz | met: WNS +3.9 ps at SS in func, every corner and both modes met (r08 after ECO: -33.0 ps) | r09 |
+| Hold, both modes | met at SS and FF | -1.8 ps at SS (10 endpoints), -2.2 ps at FF (2), before the ECO stage | r09 |
 | Sustained drain (`bench_drain_gbps`) | at least 10.6 GB/s | 10.651 GB/s | bench `workload` |
-| Placed cells | about 50,000 | 53,071 cells in the final database | r08 |
-| Utilization | 53% at the start | 53.05% at the floorplan; 54.00% placed, just outside the own check's band of 53 +- 1% | r08 |
-| Outline | die height 1.5 times width | 1.4998, 45,826.8 um2 (goals) | r08 |
-| Layers | routing to M7, M8 and M9 power | as given | r08 |
-| SLVT share | at most 25% of cells | 2.01% | r08 |
-| Static IR drop | at most 2% per rail | VDD 1.57% (11.0 mV), VSS 1.64% (11.5 mV); r07: 1.78%, 2.01% | r08 |
-| `clk_core` insertion | at most 350 ps | 351.9 ps at SS (r07: 363.3) | r08 |
-| `clk_core` skew, flops without an offset | at most 80 ps | 95.9 ps at SS, 58.6 ps at FF (r07: 79.8, 69.7) | r08 |
-| Scheduled offsets | at most 60 ps, within 15 ps of target at SS | 16 of 16 within target, -38.0 to -51.0 ps at SS (r07: 6 of 16) | r08 |
-| Hold-buffer area | under 10% of cell area | 4.90% (3,501 cells, 356.3 um2) | r08 |
-| Port skew, clock slew | sign-off limits | pass (17.7 ps, 56.3 ps) | r08 |
-| Electrical (slew, capacitance, fanout) | sign-off limits | pass (r07: 14 slew pins) | r08 |
-| Global-route overflow | 0 | 0 | r08 |
-| Detailed-route violations | 0 | 34 in the routing check (the router's report: 30), on M5 and M6 over `u_wf_low` | r08 |
-| DRC, LVS | no class beyond a stock block's | DRC passes (no marker in the 98 of 486 windows that the deck ran); LVS: 3 shorts at the router's markers | r08 |
-| Bench runs | every run passes | 17 of 17 items | r08 sign-off |
-| Coverage | 90% of lines and branches | 99.2% of lines, 98.6% of branches, no exclusion | r08 sign-off |
-| Mutants | 26 of 30 and 14 of 20 | 100% and 95% (one control survivor, `GAP_COUNT` bit 19) | r08 sign-off |
-| Scan flush | every chain | all ten chains on the final netlist | r08 |
-| Hand-off views | read back and agree with flat timing | LEF with all 889 ports; SS, TT and FF models pass; `rebuilt` 8 of 8 | r08 |
+| Placed cells | about 50,000 | 53,175 cells in the routed database | r09 |
+| Utilization | 53% at the start | 53.05% at the floorplan; 53.95% placed (own check, 53 +- 1%) | r09 |
+| Outline | die height 1.5 times width | 1.4998, 45,826.8 um2 (goals) | r09 |
+| Layers | routing to M7, M8 and M9 power | as given | r09 |
+| SLVT share | at most 25% of cells | 2.00% | r09 |
+| Static IR drop | at most 2% per rail | VDD 1.65% (11.5 mV), VSS 1.69% (11.8 mV) | r09 |
+| `clk_core` insertion | at most 350 ps | 326.3 ps at SS, 210.9 ps at FF (r08: 351.9) | r09 |
+| `clk_core` skew, flops without an offset | at most 80 ps | 45.5 ps at SS, 36.8 ps at FF (r08: 95.9, 58.6) | r09 |
+| Scheduled offsets | at most 60 ps, within 15 ps of target at SS | 13 of 16 within target; three `clk_media` register-file pins at -18.9 to -20.5 ps, for the ECO stage's trim | r09 |
+| Hold-buffer area | under 10% of cell area | 4.88% (3,511 cells) | r09 |
+| Port skew, clock slew | sign-off limits | pass (18.6 ps, 33.5 ps) | r09 |
+| Electrical (slew, capacitance, fanout) | sign-off limits | one pin 17.6 ps over the slew limit at SS, before the ECO stage | r09 |
+| Global-route overflow | 0 | 0 | r09 |
+| Detailed-route violations | 0 | 0 (r08: 42) | r09 |
+| DRC, LVS | no class beyond a stock block's | DRC passes (no marker in the 98 of 486 windows that the deck ran); LVS passes | r09 |
+| Bench runs | every run passes | 17 of 17 items | r09 sign-off |
+| Coverage | 90% of lines and branches | 99.2% of lines, 98.6% of branches, no exclusion | r09 sign-off |
+| Mutants | 26 of 30 and 14 of 20 | 100% and 95% (one control survivor, `GAP_COUNT` bit 19) | r09 sign-off |
+| Scan flush | every chain | all ten chains on the routed netlist | r09 |
+| Hand-off views | read back and agree with flat timing | those of run r08 after its ECO stage (LEF with all 889 ports; SS, TT and FF models pass; `rebuilt` 8 of 8); not built from run r09 | r08 |
 
 ### Closed
 
 - The outline with the ratio on the die, and the banks spaced so that no
   read pin meets the bank below.
 - The designed clock structure (integration notes 3.1): root at each pin,
-  trunk, spines per column, taps by bisection, clock gates at the centre
-  of their registers and cut into taps, the tree builder below the taps,
-  measured tap balance, and clock runs of their own for the banks and
-  register files. Port skew and clock slew within sign-off's limits.
-- The scheduled offsets: 16 of 16 within 15 ps of target at SS on the
-  final layout (integration notes 3.2, `reports/offsets.rst`).
+  trunk, spines per column, taps by bisection of at most 50 um, clock
+  gates at the centre of their registers and cut into taps, the tree
+  builder below the taps, measured tap balance, and clock runs of their
+  own for the banks and register files. On run r09's routed layout,
+  `clk_core` insertion 326.3 ps and skew 45.5 ps at SS; port skew and
+  clock slew within sign-off's limits.
+- Setup in both modes at every corner, with the hold trim after each
+  shift-mode hold repair (run r09; run r08 missed by 33 ps on host inputs).
+- Routing and LVS: no router marker and no short (run r09), with the
+  register files' M6 straps at 0.160 um (run r08: 34 markers, 10 shorts).
 - The power grid and bump model (integration notes 4): both rails under 2%.
-- Hold in both modes and the electrical limits on the routed layout.
 - Hold repair in both modes from global route on, and hold buffers counted
   by the repair stages' own records.
+- Placed utilization within the own check's band (53.95%, run r09).
 - The shift-mode reset constraint (specification 2.4).
-- The hand-off views (`make views`) of run r08 and their checks (`make
-  check-views`), compared by sign-off's `rebuilt` check, with faults
-  registered for sign-off (7 of 7).
+- The hand-off views (`make views`) and their checks (`make check-views`),
+  compared by sign-off's `rebuilt` check, with faults registered for
+  sign-off (7 of 7), on run r08's final database.
 - The ordering rule under back-to-back same-block writes during merges,
   including a write in stage L in the cycle that the read data merges: bench
   run `ordering` (seed 2) with the checks `merge_data_current`,
@@ -105,18 +113,15 @@ review or a failing test.
 
 ### Open
 
-- Setup -33.0 ps at SS on four host inputs after the ECO stage: the
-  shift mode's hold repair buffered them (tester pins have no minimum
-  input delay in shift), and the functional sizing after it could not
-  recover them.
-- 34 routing markers and 10 shorts (3 in LVS) over `u_media_port.u_wf_low`,
-  on nets that cross it on M6 to `u_wf_high`'s pins (tied write masks,
-  shared addresses), between the register files' own M6 straps every
-  1.08 um. The next fix is a wider M6 pitch there.
-- `clk_core` skew 95.9 ps at SS after routing (54.4 ps at the tree stage)
-  and insertion 351.9 ps against 350 ps; the latest registers sit behind
-  `u_w_gate`, two trunk hops from the gate.
-- Placed utilization 54.00%, 0.002 points over the own check's band.
+- The ECO stage of run r09: its router stopped on DRT-1231 in the third
+  iteration, and commit caa8e52 makes the stage route that pin's net again.
+  Until it runs, hold misses by up to 2.2 ps (12 endpoints), one pin is
+  17.6 ps over the slew limit, and three `clk_media` register-file pins
+  are about 20 ps late of their -40 ps offset; the ECO stage's hold
+  repair, electrical repair and offset trim found each of them on run
+  r09's routed database.
+- The views and the chain of `make signoff` on a final database of the
+  flow as it stands: the committed views are run r08's.
 - Mutant survivor `GAP_COUNT` bit 19: its carry needs about 18 hours of
   bench time in the full slice; the `event_count` unit bench reaches it.
 - No `runs/signoff.csv`: the record check fails until the block closes.
