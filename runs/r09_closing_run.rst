@@ -104,8 +104,23 @@ without an access point (``u_ingress.t_data[155]_reg/D``, net
 ``u_ingress.l_data[155]``), after 68 minutes in all. The stage's handler
 looked for a net name in the error, which names the pin and only in the
 log, so the stage failed and wrote no database. Commit caa8e52 runs the
-route under ``tee`` and finds the pin's net from that log. The stage was
-not run again before the sign-off below.
+route under ``tee`` and finds the pin's net from that log.
+
+With that commit's ``eco.tcl`` in the clone (the rest of the flow
+unchanged), the stage ran again after the sign-off below. It repeated the
+first attempt exactly up to the same stop (1,574 violations after the
+first iteration, DRT-1231 on the same pin in the third), then the handler
+destroyed the wires of ``u_ingress.l_data[155]`` and ran the router again
+from the start. That route left 1,925 violations after its first iteration
+and stopped in its third iteration with DRT-1231 on another flop's data
+pin, ``u_ingress.l_data[498]_reg/D``, after 60 minutes; the handler retries
+once, so the stage failed again and wrote no database (about two hours in
+all). Both pins are flop data inputs in ``u_ingress`` that lost their
+access point in the router's third iteration, on nets that the stage had
+not changed. Next: find what the stage placed beside those flops, and
+whether the router's access points for unchanged cells next to new or
+moved ones are recomputed; a route of every net on kept guides is the
+fallback.
 
 4 Sign-off on the Routed Database
 =================================
@@ -206,5 +221,6 @@ stopped without a display in this scripted run.
 * What remains is the ECO stage: a hold miss of 2.2 ps at most, one slew
   pin, and three ``clk_media`` register-file pins 20 ps late of their
   offset, each of which that stage repairs; its route stopped on
-  DRT-1231, and the handler is fixed in commit caa8e52. Next: the ECO
-  stage again, then the chain of ``make signoff``.
+  DRT-1231 twice, on two flop data pins in ``u_ingress`` (section 3).
+  Next: the cause of the lost access points, the ECO stage again, then
+  the chain of ``make signoff``.

@@ -17,8 +17,9 @@ took the frozen RTL with three changes to the flow: the register files'
 M6 power straps at 0.160 um, a hold trim after each shift-mode hold
 repair, and clock taps of at most 50 um. It reached a routed layout with
 no router marker; its ECO stage then stopped in the router (DRT-1231,
-a pin without an access point, which the stage's handler did not catch;
-fixed in commit caa8e52) and wrote no database. The figures below are
+a pin without an access point) and wrote no database. With the stage's
+handler of commit caa8e52 it ran again, routed that pin's net once more
+and stopped the same way on another flop. The figures below are
 those of a full `signoff run` at SS, TT and FF in both modes on the
 detailed route's database, with the own target checks and the scan flush
 run by their scripts on it; the views were not built from it. The flow
@@ -32,9 +33,8 @@ and the record. `rebuilt` and four view faults could not run without
 views. Routing, LVS, DRC, IR, setup in both modes at every corner,
 clocks, crossings and the rest pass. `signoff/pending` holds exactly
 these rows. The test command (`.ci/run`) passed on a clean clone of
-commit 45eb638 at twelve threads, run at low priority beside the router;
-the later commits change the ECO stage's route handler, a message number
-and documents.
+commit 3ebe075 at twelve threads, run at low priority beside the router;
+the later commits change documents only.
 
 ### RTL freeze and outline
 
@@ -113,9 +113,10 @@ review or a failing test.
 
 ### Open
 
-- The ECO stage of run r09: its router stopped on DRT-1231 in the third
-  iteration, and commit caa8e52 makes the stage route that pin's net again.
-  Until it runs, hold misses by up to 2.2 ps (12 endpoints), one pin is
+- The ECO stage of run r09: its router stopped on DRT-1231 (a flop's data
+  pin without an access point) in the third iteration; with commit
+  caa8e52 the stage routed that pin's net again, and the new route stopped
+  the same way on another flop of `u_ingress`. Until the stage runs, hold misses by up to 2.2 ps (12 endpoints), one pin is
   17.6 ps over the slew limit, and three `clk_media` register-file pins
   are about 20 ps late of their -40 ps offset; the ECO stage's hold
   repair, electrical repair and offset trim found each of them on run
