@@ -247,6 +247,77 @@ proc destroy_wires {names} {
 }
 destroy_wires [dict keys $reroute]
 
+# A routed wire can end exactly on a gcell line inside a pin of its own net,
+# away from the pin's access point (run r09: the wire of u_ingress.l_data[155]
+# ends at x = 17.100 um, a gcell line, on the M2 shape of
+# u_ingress.t_data[155]_reg/D, whose access point is at 17.109 um). A later
+# router iteration whose worker ends on that line takes the pin into the
+# worker by the wire's end but finds none of its access points inside, and
+# stops with DRT-1231. Both pins that stopped run r09's ECO route were of this
+# kind, among 87 such nets of its detailed route (27 on standard cells, 60 on
+# macro pins). Their wires are destroyed too, and the router connects them
+# again from their guides.
+proc gcell_edge_nets {} {
+  set grid [$::block getGCellGrid]
+  set lines_x [dict create]
+  set lines_y [dict create]
+  foreach x [$grid getGridX] { dict set lines_x $x 1 }
+  foreach y [$grid getGridY] { dict set lines_y $y 1 }
+  set names {}
+  set path_itr [odb::dbWirePathItr]
+  set path     [odb::dbWirePath]
+  set shape    [odb::dbWirePathShape]
+  foreach net [$::block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    # wire ends and joints that lie on a gcell line
+    set ends {}
+    $path_itr begin [$net getWire]
+    while {[$path_itr getNextPath $path]} {
+      set point [$path cget -point]
+      lappend ends [$point getX] [$point getY] [[$path cget -layer] getName]
+      while {[$path_itr getNextShape $shape]} {
+        set point [$shape cget -point]
+        lappend ends [$point getX] [$point getY] [[$shape cget -layer] getName]
+      }
+    }
+    set edge_ends {}
+    foreach {x y layer} $ends {
+      if {[dict exists $lines_x $x] || [dict exists $lines_y $y]} {
+        lappend edge_ends $x $y $layer
+      }
+    }
+    if {[llength $edge_ends] == 0} {
+      continue
+    }
+    set found 0
+    foreach iterm [$net getITerms] {
+      foreach geometry [$iterm getGeometries] {
+        lassign $geometry layer rect
+        set layer_name [$layer getName]
+        foreach {x y end_layer} $edge_ends {
+          if {$end_layer eq $layer_name
+              && $x >= [$rect xMin] && $x <= [$rect xMax]
+              && $y >= [$rect yMin] && $y <= [$rect yMax]} {
+            set found 1
+            break
+          }
+        }
+        if {$found} break
+      }
+      if {$found} break
+    }
+    if {$found} {
+      lappend names [$net getName]
+    }
+  }
+  return $names
+}
+set edge_nets [gcell_edge_nets]
+utl::info FLW 83 "[llength $edge_nets] nets end a wire on a gcell line inside their own pin, routed again: [join $edge_nets]"
+destroy_wires $edge_nets
+
 # ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------
