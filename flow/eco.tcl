@@ -356,7 +356,7 @@ if {[dict size $reroute] == 0} {
   set drc [open $drc_report w]
   puts $drc "No net changed, so the detailed route was not run."
   close $drc
-} elseif {[catch {tee -file $route_log {detailed_route -output_drc $drc_report -droute_end_iter 10 -verbose 1}} message]} {
+} elseif {[catch {tee -file $route_log [list detailed_route -output_drc $drc_report -droute_end_iter 10 -verbose 1]} message]} {
   set blocked [blocked_nets $route_log]
   if {[llength $blocked] == 0} {
     error $message
