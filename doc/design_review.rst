@@ -239,7 +239,7 @@ with its cause, the fix and the run that shows the result.
        as one tap, a gate's 512 registers spread over 105 ps. From run r09,
        a tap spans at most 50 um, and a flop left beside buffers of the
        tree moves to a leaf.
-     - run r08 after its ECO stage: insertion 351.9 ps, skew 95.9 ps at SS; run r09 on the routed database: insertion 326.3 ps at SS, skew 45.5 ps at SS and 36.8 ps at FF, port skew and clock slew pass in sign-off (closed)
+     - run r08 after its ECO stage: insertion 351.9 ps, skew 95.9 ps at SS; run r09 after its ECO stage (r09e): insertion 326.5 ps at SS, skew 45.7 ps at SS and 36.6 ps at FF, port skew and clock slew pass in sign-off (closed)
    * - L2
      - 5 of 17 offsets within 15 ps of target at SS, the largest 61.9 ps;
        no offset had a reason from a path.
@@ -250,21 +250,21 @@ with its cause, the fix and the run that shows the result.
        stage. From run r08, the banks and register files have clock runs of
        their own, balanced by delay buffers to 44 ps ahead of the latest
        tap.
-     - run r08 after its ECO stage: 16 of 16 within 15 ps, -38.0 to -51.0 ps at SS; run r09 on the routed database before its ECO stage: 13 of 16, three clk_media register-file pins at -18.9 to -20.5 ps, whose delay buffers the ECO stage's trim takes out (open until the ECO stage runs)
+     - run r08 after its ECO stage: 16 of 16 within 15 ps, -38.0 to -51.0 ps at SS; run r09 before its ECO stage: 13 of 16, three clk_media register-file pins at -18.9 to -20.5 ps; after it (r09e), with their delay buffers taken out by the offset trim: 16 of 16 within 15 ps, -36.6 to -52.3 ps at SS (closed)
    * - L3
      - Setup -34.1 ps at SS on 21 endpoints, drain selection to the remap
        request registers, across the die.
      - high
      - Judged again on the new tree, with the remap table no longer
        clocked early (its address path had 4 ps of setup at 40 ps early).
-     - run r08: -33.0 ps on 4 host inputs after the ECO stage, which the shift-mode hold repair buffered; run r09, with the hold trim after each shift-mode hold repair: setup met in both modes at every corner, +3.9 ps at SS (closed)
+     - run r08: -33.0 ps on 4 host inputs after the ECO stage, which the shift-mode hold repair buffered; run r09, with the hold trim after each shift-mode hold repair: setup met in both modes at every corner, +3.9 ps at SS before the ECO stage and +4.7 ps after it (closed)
    * - L4
      - Hold -1.2 ps at FF in func, and -53.5 ps in shift on 390 to 532 host
        inputs; the flow repaired hold in func only.
      - high
      - The shift constraints keep the front end's 60 ps minimum input
        delay; the ECO stage repairs hold in func and then in shift.
-     - run r08, with hold repaired in both modes at global route and in the ECO stage: met in both modes, +5.1 ps at FF; run r09 before its ECO stage: -1.8 ps at SS and -2.2 ps at FF on 12 endpoints, for the ECO stage's repair (open until it runs)
+     - run r08, with hold repaired in both modes at global route and in the ECO stage: met in both modes, +5.1 ps at FF; run r09 before its ECO stage: -1.8 ps at SS and -2.2 ps at FF on 12 endpoints; after it (r09e): met in both modes, +2.9 ps at SS, +0.5 ps at FF (closed; the small margin is listed in the integration notes 6.1)
    * - L5
      - Shift constraints: -4.09 ns from the reset pins to the ring outputs
        through the scan-mode reset bypass.
@@ -280,7 +280,7 @@ with its cause, the fix and the run that shows the result.
      - Electrical repair at 20% margins and repeaters on wires over 100 um
        at placement, the tree and global route; the ECO stage repairs what
        the route adds.
-     - run r08 after its ECO stage: electrical passes in sign-off; run r09 before its ECO stage: one pin 17.6 ps over, for the ECO stage's repair (open until it runs)
+     - run r08 after its ECO stage: electrical passes in sign-off; run r09 before its ECO stage: one pin 17.6 ps over; after it (r09e): electrical passes in sign-off, worst slew 263.5 ps against 320 ps (closed)
    * - L7
      - Static IR drop VDD 7.32% and VSS 17.1% at the south-east register
        files against 2%; each bump was one source point on one strap, and
@@ -303,9 +303,9 @@ with its cause, the fix and the run that shows the result.
      - A hold buffer is a cell that hold repair inserted, by the record of
        each repair stage (``reports/inserted_STAGE.rpt``); the check counts
        those left in the final database.
-     - run r08 after its ECO stage: 3,501 hold buffers by record, 356.3 um2, 4.90%; run r09 on the routed database: 3,511 by record, all in the database, 4.88%
+     - run r08 after its ECO stage: 3,501 hold buffers by record, 356.3 um2, 4.90%; run r09e: 3,590 by record, all in the final database, 364.4 um2, 4.98% (closed)
    * - L10
      - No ``runs/signoff.csv``.
      - low
      - Recorded once the block closes.
-     - open
+     - ``runs/signoff.csv`` written from run r09e by ``signoff run --record``, whose verdict was SIGNOFF PASS with 29 checks passed (closed)

@@ -148,10 +148,10 @@ delay buffers (235)        177 to 300  100 to 182
 flops                      310 to 339  182 to 225
 =========================  ==========  ==========
 
-The routed figures of run r08's final database, from which the committed
-views come, are in section 3.3. On run r09's routed layout, before its
-ECO stage, the flops of ``clk_core`` arrived at 280.8 to 326.3 ps at SS
-and 174.0 to 210.9 ps at FF (record of run r09).
+The routed figures of run r09's final database, from which the committed
+views come, are in section 3.3. With the SDC's derates, as the clock tree
+check reads them, the flops of ``clk_core`` arrived at 280.8 to 326.5 ps at
+SS and 174.4 to 210.9 ps at FF (record of run r09, section 5).
 
 3.2 Scheduled offsets
 ---------------------
@@ -165,7 +165,8 @@ kept 4 ps of setup at 40 ps early, so the table is hung level with the
 flops. The offset table with every pin, its reason, target and achieved
 value at SS and FF is written from the final database by
 ``scripts/check_targets/clock_tree.tcl`` into ``reports/offsets.rst`` and
-is reproduced in the run record of r08. No flop has an offset, so no scan
+is reproduced in the run record of r09 (section 5): at SS every offset
+lies between -36.6 and -52.3 ps, 16 of 16 within 15 ps of its target. No flop has an offset, so no scan
 chain crosses one and no lockup latch is needed.
 
 3.3 Insertion delay for the integrator
@@ -174,20 +175,21 @@ chain crosses one and no lockup latch is needed.
 The block's insertion delay of each clock, from its pin to the registers'
 clock pins on the final layout with extracted parasitics, is given in the
 following table, as late arrivals of the rising edge without the 5%
-derate of the constraints (run r08, flow of commit cb4e75c with the offset
-trim of commit 097bd0b, final database after the ECO stage). The
-integrator's tree balances the block at its clock pins against these
-figures.
+derate of the constraints (run r09, flow of commit 45eb638 with the ECO
+route of commit ffce7fb, final database after the ECO stage; written by
+``flow/clock_report.tcl`` with ``read_spef`` of the final SPEF at each
+corner). The integrator's tree balances the block at its clock pins
+against these figures.
 
 =========  ======  ==========  ==========  ==========
 Clock      Corner  Mean (ps)   Min (ps)    Max (ps)
 =========  ======  ==========  ==========  ==========
-clk_core   SS      276.1       237.0       324.9
-clk_core   FF      179.1       157.8       211.8
-clk_media  SS      170.3       163.7       177.5
-clk_media  FF      109.1       103.9       118.6
-clk_ring   SS      212.1       209.3       214.6
-clk_ring   FF      148.5       144.0       151.4
+clk_core   SS      282.6       259.8       301.8
+clk_core   FF      180.8       161.7       194.3
+clk_media  SS      179.0       169.1       190.8
+clk_media  FF      116.0       111.1       120.4
+clk_ring   SS      206.3       204.4       210.3
+clk_ring   FF      143.0       141.0       144.7
 =========  ======  ==========  ==========  ==========
 
 3.4 Port budgets
@@ -366,21 +368,21 @@ loaded and with the block's SPEF, from the functional constraints without
 their driving cells, since the model writer would count the clock port's
 driver into every arc. The SRAM and register-file arcs rest on their
 typical views, so the models' figures through them are estimates at SS and
-FF. The sizes and checksums of the views of run r08 (after its ECO stage)
-are given in the following table.
+FF. The sizes and checksums of the views of run r09 (after its ECO stage)
+are given in the following table. The release run gives its own.
 
 ==========================  ============  ==================================================================
 File                        Size (bytes)  SHA-256
 ==========================  ============  ==================================================================
-``wpq_slice.gds``            117,916,846  1452bc428ad098223e14ba3dfd391b218a2a1f00cc20e8ac41a35f7beaf297e1
-``wpq_slice.v``               29,787,939  8cb5a852316cd9cc71db9720612d288eda12aad20dabd7737488fab237c601c6
-``wpq_slice.spef``           112,402,687  3ac9ef3de04a500f311cbfc04c41aeef28cafe6f8a0161c7800457b90a3b53b3
-``wpq_slice.lef``                146,856  3dc79cec9a4b63295a2b1eb34eb295f220328a8df1ef055b64481b040d7fe64d
-``wpq_slice_SS.lib``             630,699  8a9f87132b841ef021387d1a8808b80751c6ec2a45516959e382fa3d59acbf9f
-``wpq_slice_TT.lib``             630,411  ab3aa19fc06cde9464d71c1d15f652f6965e11fd9e5e79230cafd945aad25673
-``wpq_slice_FF.lib``             629,733  68ae33c9c4415ca38d3159e05e1aa41feb828765e7c08de64dbf6c026325380f
-``wpq_slice_func.sdc``             8,390  aeb33a368a296ac49b4a9b67b5eafe90a2a47040ee081efdb36da197dce17d23
-``wpq_slice_shift.sdc``            7,803  4c650b6c13160f499946baaeb22eceda58f50f84b5abd00ff829259bcfdbc811
+``wpq_slice.gds``            118,492,678  bc019dc94e0b48baaa7a66eb56f9166862e0a5f2a6db7b3b87b2f3392bc5819c
+``wpq_slice.v``               29,763,593  51578250ba90cf22340eb2afb01aa6fab07f3eff373f6f4b18c885f4a81a0e4e
+``wpq_slice.spef``           113,513,685  869dfaca042a646dfb9f1888c46ef0241f9d851cd0f654580cbdebdb441ba3f0
+``wpq_slice.lef``                146,856  26b52c574d782888c6b67019a7d1f714d6e6de7886dbcbc53e780f428694a761
+``wpq_slice_SS.lib``             630,809  81a84dccf56e69f63ca069d9d7ee5581df4c98e40ac2f78ddbe2e6e40474ef7e
+``wpq_slice_TT.lib``             630,462  d17bd0a4ad33aadaba9ff82d46b4366acbcb84002283797b17d64e3d31bfa39e
+``wpq_slice_FF.lib``             629,786  ee7a401c17e234ebfd827db2d39aa8fbd147ac0a03114be2900c4065fcf2960b
+``wpq_slice_func.sdc``             8,391  8e9b208aad219b79e946fa06bf80aee8092de89e51836f70ffa38f7c1cada4c2
+``wpq_slice_shift.sdc``            7,803  3ce9612196d85b3a6147bf606f0b84ab82c348fb2b633929b8580dc5550a3be0
 ``wpq_slice.pins.csv``            56,792  09281934e7e7320209fbfff0666c86db89adb8de61d1a5c50055b00c0cacf4ba
 ==========================  ============  ==================================================================
 
@@ -399,3 +401,9 @@ File                        Size (bytes)  SHA-256
   out of them.
 * The output tables start at the block's output buffers, so the wire from
   a buffer to its pin does not see the outside load.
+* Hold inside the block is met with little to spare on run r09's final
+  layout: +2.9 ps at SS and +0.5 ps at FF, where the ECO stage's hold
+  repair aims at 5 ps. Timing at the top can read hold inside a block
+  4 to 6 ps worse than the block alone, so the top's flat timing is the
+  check for those paths (``u_ingress`` data registers and the scan input
+  of ``u_replay``).

@@ -80,8 +80,8 @@ the tree's buffers with the smaller taps, so the leaf rule moved none. At
 global route the clock report read 295.4 to 327.6 ps at SS (32.2 ps; run
 r08: 76.4 ps).
 
-3 ECO Stage Attempt
-===================
+3 ECO Stage
+===========
 
 The ECO stage (``make eco``, flow of commit 45eb638) ran alone on the
 detailed route's database. On its own extraction before any change, the
@@ -117,13 +117,44 @@ pin, ``u_ingress.l_data[498]_reg/D``, after 60 minutes; the handler retries
 once, so the stage failed again and wrote no database (about two hours in
 all). Both pins are flop data inputs in ``u_ingress`` that lost their
 access point in the router's third iteration, on nets that the stage had
-not changed. Next: find what the stage placed beside those flops, and
-whether the router's access points for unchanged cells next to new or
-moved ones are recomputed; a route of every net on kept guides is the
-fallback.
+not changed.
 
-4 Sign-off on the Routed Database
-=================================
+Nothing that the stage placed stood within 3 um of either flop, and the
+preferred access points of all 181,841 pins common to the detailed route's
+database and the stage's database before its route (both after the
+router's pin access) were equal. The wires were not: the wire of
+``u_ingress.l_data[155]`` reaches the flop's data pin by an M2 segment that
+ends at x = 17.100 um, on the pin's M2 shape (17.078 to 17.230 um), and a
+patch on to the access point at 17.109 um. 17.100 um is a gcell line
+(the gcell pitch is 0.570 um). The router's later iterations take a pin
+into a worker when a wire end of its net inside the worker touches the
+pin, but give it only the access points that lie inside the worker; a
+worker that ends on that line finds the wire's end and no access point,
+and stops with DRT-1231. The wire of ``u_ingress.p_data[498]`` ends the
+same way on the data pin of ``u_ingress.l_data[498]_reg``. A scan of the
+detailed route's database found 87 nets with a wire end on a gcell line
+inside a pin of their own (27 on standard-cell pins, 60 on macro pins),
+both stopping nets among them.
+
+Commit ffce7fb destroys the wires of those nets as well, so that the
+router connects them again from their guides. With it, the stage ran a
+third time on the same database (flow of commit 45eb638 with that
+``eco.tcl``), in 5,165 s at twelve threads: the same edits (139 cells, 276
+nets), 87 nets more for the router, 1,840 violations after the router's
+first iteration, 378 after the second, 340 after the third, 5 after the
+fourth and 0 after the fifth, 741,314 um of wire and 619,482 vias. On its
+own extraction afterwards (``reports/eco_after.rpt``), the functional mode
+read setup +4.7 ps at SS and hold +2.9 ps at SS and +0.5 ps at FF, and the
+shift mode hold +5.1 ps at FF. The hold trim moved one buffer
+(``hold15105``, HB3xp67 to HB2xp67).
+
+The route's marker report went to a file named ``$drc_report`` in the
+working folder, since the command was passed to ``tee`` in braces; it was
+empty, as the log's count of 0 says. Commit a7e575d passes the command as
+a list, so that the report reaches ``reports/eco_drc.rpt``.
+
+4 Sign-off on the Routed Database, before the ECO Stage
+=======================================================
 
 With no ECO database, the final stage (fill, database, DEF, netlist,
 SPEF) and the stream-out ran by their scripts on the detailed route's
@@ -205,22 +236,129 @@ final stage (power nets and fill hidden), drawn by the final stage's own
 picture commands in a session of its own, since the stage's drawing step
 stopped without a display in this scripted run.
 
-5 Findings
+5 Sign-off after the ECO Stage (r09e)
+=====================================
+
+After the stage, the chain of ``make signoff`` ran on its database in the
+clone: ``make gds`` (final stage 170 s, stream-out), ``make views``, then
+``signoff run`` at twelve jobs, ``make targets``, ``make check-views`` and
+``make scan-flush``. The own checks and the view checks were first
+started beside each other and stopped on the content stamps that each
+``make`` rewrites (``1_floorplan.sha.new`` taken by the other); run again
+one after the other, they rebuilt nothing. The clone's ``signoff/pending``
+held only the record row and the own rows. The verdict:
+
+::
+
+    SIGNOFF OPEN wpq_slice (not signed off): 29 passed; open: record;
+    not applicable: lock, frozen, antenna, levels
+
+``lock`` had nothing to compare in the clone, which stands outside the
+project's folder; the test command compares it. Every check that failed
+before the stage passes: slack (39 of 39 items), electrical (13 of 13),
+rebuilt (8 of 8 views equal to a fresh build) and faults (7 of 7). The
+sign-off figures are given in the following table.
+
+==============================  ==========================================================
+Item                            r09e
+==============================  ==========================================================
+setup, func                     +4.7 ps at SS (``host_data[281]`` to
+                                ``u_ingress.p_data[281]_reg/D``), +85.4 ps at TT, +129.6 ps
+                                at FF
+setup, shift                    +252.3 ps at SS
+hold, func and shift            +2.9 ps at SS (``u_ingress.p_data[188]`` to
+                                ``l_data[188]``), +4.7 ps at TT, +0.5 ps at FF
+                                (``u_ingress.w_data[506]`` to a scan input of
+                                ``u_replay``)
+output setup, output hold       +22.3 ps at SS (``scan_out[7]``), +43.7 ps at FF
+slew, capacitance               worst 263.5 ps against 320 ps at SS; 10.6 fF against 23.0 fF
+clock port skew, clock slew     18.8 ps at SS on ``clk_core`` (limit 50), 33.5 ps at TT
+                                (limit 60)
+routing, lvs                    0 markers, 0 shorts, 0 opens of 56,347 signal nets
+drc                             no marker in the 98 of 486 windows that the deck ran on
+ir                              VDD 1.65% at ``u_rf_high``, VSS 1.69% at ``u_rf_low``
+power                           97.2 mW at TT on the workload run
+goals                           drain 10.651 GB/s, die 45,827 um2, aspect 1.4998
+wire, cells                     741,314 um; 7,314.9 um2 of standard cells
+==============================  ==========================================================
+
+The own target checks (``make targets``) on the final database are given
+in the following table.
+
+======================  ===========================================  ======
+Check                   Figure                                       Result
+======================  ===========================================  ======
+utilization             53.95% placed (53.05% at the floorplan)      pass
+SLVT share              1.99% of 53,302 cells                        pass
+hold buffers            3,590 by record, all in the database,        pass
+                        364.4 um2, 4.98% of 7,314.9 um2
+clk_core insertion      326.5 ps at SS, 210.9 ps at FF               pass
+clk_core skew           45.7 ps at SS (280.8 to 326.5), 36.6 at FF   pass
+scheduled offsets       16 of 16 within 15 ps of -40 ps at SS        pass
+clock slew              func and shift                               pass
+scan flush              all ten chains, 256 cycles each, 0 errors    pass
+view checks             LEF read back; each model within 5 ps at     pass
+                        inputs and 10 ps at outputs of flat timing
+======================  ===========================================  ======
+
+The offset table, written by ``scripts/check_targets/clock_tree.tcl`` into
+``reports/offsets.rst`` of the final database, is reproduced in the
+following table.
+
+===================================  =========  ================================================================  ===========  =======  =======  ======
+Pin                                  Clock      Reason                                                            Target (ps)  SS (ps)  FF (ps)  Result
+===================================  =========  ================================================================  ===========  =======  =======  ======
+u_bank0.u_low.u_macro/clk            clk_core   macro input hold of 50 ps; setup into the bank keeps over 90 ps   -40          -44.2    -30.8    pass
+u_bank0.u_high.u_macro/clk           clk_core   macro input hold of 50 ps; setup into the bank keeps over 90 ps   -40          -50.6    -36.8    pass
+u_bank1.u_low.u_macro/clk            clk_core   macro input hold of 50 ps; setup into the bank keeps over 90 ps   -40          -36.6    -26.2    pass
+u_bank1.u_high.u_macro/clk           clk_core   macro input hold of 50 ps; setup into the bank keeps over 90 ps   -40          -44.3    -34.3    pass
+u_bank2.u_low.u_macro/clk            clk_core   macro input hold of 50 ps; setup into the bank keeps over 90 ps   -40          -49.1    -34.5    pass
+u_bank2.u_high.u_macro/clk           clk_core   macro input hold of 50 ps; setup into the bank keeps over 90 ps   -40          -52.3    -37.9    pass
+u_bank3.u_low.u_macro/clk            clk_core   macro input hold of 50 ps; setup into the bank keeps over 90 ps   -40          -38.9    -20.0    pass
+u_bank3.u_high.u_macro/clk           clk_core   macro input hold of 50 ps; setup into the bank keeps over 90 ps   -40          -43.6    -25.1    pass
+u_media_port.u_rf_low.u_macro/rclk   clk_core   macro input hold of 50 ps; setup into the file keeps over 200 ps  -40          -47.7    -30.7    pass
+u_media_port.u_rf_low.u_macro/wclk   clk_media  macro input hold of 50 ps; setup into the file keeps over 200 ps  -40          -37.1    -26.3    pass
+u_media_port.u_rf_high.u_macro/rclk  clk_core   macro input hold of 50 ps; setup into the file keeps over 200 ps  -40          -48.9    -31.4    pass
+u_media_port.u_rf_high.u_macro/wclk  clk_media  macro input hold of 50 ps; setup into the file keeps over 200 ps  -40          -37.0    -26.1    pass
+u_media_port.u_wf_low.u_macro/rclk   clk_media  macro input hold of 50 ps; setup into the file keeps over 200 ps  -40          -38.4    -26.9    pass
+u_media_port.u_wf_low.u_macro/wclk   clk_core   macro input hold of 50 ps; setup into the file keeps over 200 ps  -40          -49.9    -32.0    pass
+u_media_port.u_wf_high.u_macro/rclk  clk_media  macro input hold of 50 ps; setup into the file keeps over 200 ps  -40          -37.0    -26.1    pass
+u_media_port.u_wf_high.u_macro/wclk  clk_core   macro input hold of 50 ps; setup into the file keeps over 200 ps  -40          -48.8    -31.3    pass
+===================================  =========  ================================================================  ===========  =======  =======  ======
+
+With the record row taken out of the clone's ``signoff/pending``, and the
+clone's files otherwise those of commit eb9105e (this run's views),
+``signoff run signoff/wpq_slice.toml --record`` ran again at twelve jobs
+on the same build and wrote its 15 figures to ``runs/signoff.csv``:
+
+::
+
+    SIGNOFF PASS wpq_slice: 29 passed; not applicable: lock, frozen,
+    antenna, levels, record
+
+The layout picture ``r09_layout.png`` is that of this final database
+(power nets and fill hidden), drawn by the final stage.
+
+6 Findings
 ==========
 
-* Setup now meets at every corner in both modes without the ECO stage;
-  the hold trim moved 133 hold buffers at global route, and the host
-  inputs that missed by 33 ps in run r08 meet.
+* Setup meets at every corner in both modes, before the ECO stage
+  (+3.9 ps) and after it (+4.7 ps); the hold trim moved 133 hold buffers
+  at global route, and the host inputs that missed by 33 ps in run r08
+  meet.
 * The register files' M6 straps at 0.160 um took every router marker and
   short away (0 after the detailed route, against 42 in run r08), at a
   cost of 0.05 to 0.08 points of static drop at the register files
   (both rails under 1.7%).
-* ``clk_core`` insertion 326.3 ps and skew 45.5 ps at SS on the routed
+* ``clk_core`` insertion 326.5 ps and skew 45.7 ps at SS on the final
   layout (run r08 after its ECO stage: 351.9 ps and 95.9 ps). The taps of
   at most 50 um removed the late tail of ``u_w_gate``'s first part.
-* What remains is the ECO stage: a hold miss of 2.2 ps at most, one slew
-  pin, and three ``clk_media`` register-file pins 20 ps late of their
-  offset, each of which that stage repairs; its route stopped on
-  DRT-1231 twice, on two flop data pins in ``u_ingress`` (section 3).
-  Next: the cause of the lost access points, the ECO stage again, then
-  the chain of ``make signoff``.
+* The ECO stage's router stopped twice on pins that a wire of their own
+  net touched at a gcell line away from their access point; with those
+  nets routed again from their guides, the stage ran through, and the
+  block's only open sign-off item is the record.
+* Hold is met with little to spare: +0.5 ps at FF and +2.9 ps at SS on
+  sign-off's extraction, where the ECO stage's hold repair aims at 5 ps,
+  the margin kept because timing at the top can read hold inside a block
+  4 to 6 ps worse than the block alone. The integration notes list it
+  among what the views do not cover.

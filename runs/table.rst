@@ -27,6 +27,7 @@ r08    cb4e75c   routed      -6.7        -0.013      -2.6       0         0     
 r08e   cb4e75c   ECO         -33.0       -0.052      +5.1       0         0      7,266 final
 r09a   45eb638   clock tree  -16.9       -0.045      +4.2       --        --     clk_core 339 / 29 ps
 r09    45eb638   routed      +3.9        0           -2.2       0         0      7,303 final
+r09e   ffce7fb   ECO         +4.7        0           +0.5       0         0      7,315 final
 =====  ========  ==========  ==========  ==========  =========  ========  =====  ===================
 
 WNS and TNS are those of ``clk_core`` at placement up to r05; r05's global-route
@@ -57,6 +58,9 @@ by the chain of ``make signoff``; the routing check counted 34 markers
 
 Run r09a lists the tree stage of run r09, with the clock tree check's
 insertion and skew at SS. Run r09's figures are the sign-off run's on the
-detailed route's database (record ``r09_closing_run.rst``): its ECO stage
-stopped in the router, so no ECO row follows; the router and the
-sign-off deck left no marker.
+detailed route's database (record ``r09_closing_run.rst``, section 4);
+the router and the sign-off deck left no marker. Run r09e is the same run
+after its ECO stage, which ran through with the ECO route of commit
+ffce7fb (the rest of the flow of commit 45eb638), judged by the chain of
+``make signoff`` in the clone: SIGNOFF OPEN with the record as the only
+open item (section 5 of the record).

@@ -1,0 +1,16 @@
+name,figure,value
+wpq_slice,bench_drain_gbps,10.651
+wpq_slice,cell_area_um2,7314.92
+wpq_slice,core_area_um2,43957.8
+wpq_slice,die_area_um2,45826.8
+wpq_slice,die_aspect,1.49985
+wpq_slice,excepted_endpoints,738
+wpq_slice,exceptions,27
+wpq_slice,hold_slack_ns,0.00049
+wpq_slice,max_delays_ns,1
+wpq_slice,period_ns,1
+wpq_slice,power_mw,97.196
+wpq_slice,setup_slack_ns,0.004656
+wpq_slice,synth_cells,45321
+wpq_slice,timed_endpoints,37799
+wpq_slice,wire_length_um,741314

@@ -8,33 +8,34 @@ start-gap wear-levelling table, and writes whole blocks to a 128-bit media
 port. It is implemented flat on ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C), with
 13 SRAM macros and three asynchronous clocks.
 
-![routed layout, run r09](runs/r09_layout.png)
+![final layout, run r09e](runs/r09_layout.png)
 
 ## Status
 
-The design is not signed off. Run r09 (record `runs/r09_closing_run.rst`)
-took the frozen RTL with three changes to the flow: the register files'
-M6 power straps at 0.160 um, a hold trim after each shift-mode hold
-repair, and clock taps of at most 50 um. It reached a routed layout with
-no router marker; its ECO stage then stopped in the router (DRT-1231,
-a pin without an access point) and wrote no database. With the stage's
-handler of commit caa8e52 it ran again, routed that pin's net once more
-and stopped the same way on another flop. The figures below are
-those of a full `signoff run` at SS, TT and FF in both modes on the
-detailed route's database, with the own target checks and the scan flush
-run by their scripts on it; the views were not built from it. The flow
-is that of commit 45eb638, run in a clone at twelve threads, whose build
-began with run r08's synthesis and floorplan (unchanged by content).
+The block closes on run r09 after its ECO stage (run r09e; record
+`runs/r09_closing_run.rst`, sections 3 and 5): the chain of `make signoff`
+on its final database ended `SIGNOFF OPEN wpq_slice (not signed off): 29
+passed; open: record`, with every check passing at SS, TT and FF in both
+modes, and every own target check, the view checks and the scan flush
+passed. `signoff run --record` on the same build then ended `SIGNOFF PASS
+wpq_slice: 29 passed; not applicable: lock, frozen, antenna, levels,
+record` and wrote `runs/signoff.csv`; `signoff/pending` is empty.
 
-Sign-off ended `SIGNOFF FAIL`, 25 checks passed. Its real misses are hold
-by 2.2 ps at most (10 endpoints at SS, 2 at FF, alike in both modes) and
-one pin 17.6 ps over the slew limit, both of which the ECO stage repairs,
-and the record. `rebuilt` and four view faults could not run without
-views. Routing, LVS, DRC, IR, setup in both modes at every corner,
-clocks, crossings and the rest pass. `signoff/pending` holds exactly
-these rows. The test command (`.ci/run`) passed on a clean clone of
-commit 3ebe075 at twelve threads, run at low priority beside the router;
-the later commits change documents only.
+The run took the frozen RTL with the flow of commit 45eb638 (the register
+files' M6 straps at 0.160 um, a hold trim after each
+shift-mode hold repair, clock taps of at most 50 um) and the ECO route of
+commit ffce7fb, which routes again from their guides the nets whose wire
+ends on a gcell line inside one of their own pins (the cause of the
+router's DRT-1231 stops in the stage's two earlier attempts). It ran in a
+clone at twelve threads, whose build began with run r08's synthesis and
+floorplan (unchanged by content); the committed views are this run's.
+
+Not yet done: `make signoff` from a clean checkout with `build/` empty, and the release 1.0 run, which takes about
+4.7 hours end to end at twelve threads (the detailed route 1.9 hours and
+the ECO stage 1.4 hours of it). The figures below are run r09e's. The test
+command (`.ci/run`) passed on a clean clone of commit 3ebe075 at twelve
+threads; the later commits change the ECO stage, the views and documents,
+none of which the test command runs.
 
 ### RTL freeze and outline
 
@@ -51,29 +52,29 @@ review or a failing test.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, `clk_core` at SS | 1.0 GHz | met: WNS +3.9 ps at SS in func, every corner and both modes met (r08 after ECO: -33.0 ps) | r09 |
-| Hold, both modes | met at SS and FF | -1.8 ps at SS (10 endpoints), -2.2 ps at FF (2), before the ECO stage | r09 |
+| Clock, `clk_core` at SS | 1.0 GHz | met: WNS +4.7 ps at SS in func, every corner and both modes met | r09e |
+| Hold, both modes | met at SS and FF | met: +2.9 ps at SS, +4.7 ps at TT, +0.5 ps at FF | r09e |
 | Sustained drain (`bench_drain_gbps`) | at least 10.6 GB/s | 10.651 GB/s | bench `workload` |
-| Placed cells | about 50,000 | 53,175 cells in the routed database | r09 |
-| Utilization | 53% at the start | 53.05% at the floorplan; 53.95% placed (own check, 53 +- 1%) | r09 |
-| Outline | die height 1.5 times width | 1.4998, 45,826.8 um2 (goals) | r09 |
-| Layers | routing to M7, M8 and M9 power | as given | r09 |
-| SLVT share | at most 25% of cells | 2.00% | r09 |
-| Static IR drop | at most 2% per rail | VDD 1.65% (11.5 mV), VSS 1.69% (11.8 mV) | r09 |
-| `clk_core` insertion | at most 350 ps | 326.3 ps at SS, 210.9 ps at FF (r08: 351.9) | r09 |
-| `clk_core` skew, flops without an offset | at most 80 ps | 45.5 ps at SS, 36.8 ps at FF (r08: 95.9, 58.6) | r09 |
-| Scheduled offsets | at most 60 ps, within 15 ps of target at SS | 13 of 16 within target; three `clk_media` register-file pins at -18.9 to -20.5 ps, for the ECO stage's trim | r09 |
-| Hold-buffer area | under 10% of cell area | 4.88% (3,511 cells) | r09 |
-| Port skew, clock slew | sign-off limits | pass (18.6 ps, 33.5 ps) | r09 |
-| Electrical (slew, capacitance, fanout) | sign-off limits | one pin 17.6 ps over the slew limit at SS, before the ECO stage | r09 |
+| Placed cells | about 50,000 | 53,302 cells in the final database | r09e |
+| Utilization | 53% at the start | 53.05% at the floorplan; 53.95% placed (own check, 53 +- 1%) | r09e |
+| Outline | die height 1.5 times width | 1.4998, 45,826.8 um2 (goals) | r09e |
+| Layers | routing to M7, M8 and M9 power | as given (0 nets above M7) | r09e |
+| SLVT share | at most 25% of cells | 1.99% | r09e |
+| Static IR drop | at most 2% per rail | VDD 1.65% (11.5 mV), VSS 1.69% (11.8 mV) | r09e |
+| `clk_core` insertion | at most 350 ps | 326.5 ps at SS, 210.9 ps at FF (r08: 351.9) | r09e |
+| `clk_core` skew, flops without an offset | at most 80 ps | 45.7 ps at SS, 36.6 ps at FF (r08: 95.9, 58.6) | r09e |
+| Scheduled offsets | at most 60 ps, within 15 ps of target at SS | 16 of 16 within target, -36.6 to -52.3 ps at SS against -40 ps | r09e |
+| Hold-buffer area | under 10% of cell area | 4.98% (3,590 cells, 364.4 um2) | r09e |
+| Port skew, clock slew | sign-off limits | pass (18.8 ps, 33.5 ps) | r09e |
+| Electrical (slew, capacitance, fanout) | sign-off limits | pass; worst slew 263.5 ps against 320 ps at SS | r09e |
 | Global-route overflow | 0 | 0 | r09 |
-| Detailed-route violations | 0 | 0 (r08: 42) | r09 |
-| DRC, LVS | no class beyond a stock block's | DRC passes (no marker in the 98 of 486 windows that the deck ran); LVS passes | r09 |
-| Bench runs | every run passes | 17 of 17 items | r09 sign-off |
-| Coverage | 90% of lines and branches | 99.2% of lines, 98.6% of branches, no exclusion | r09 sign-off |
-| Mutants | 26 of 30 and 14 of 20 | 100% and 95% (one control survivor, `GAP_COUNT` bit 19) | r09 sign-off |
-| Scan flush | every chain | all ten chains on the routed netlist | r09 |
-| Hand-off views | read back and agree with flat timing | those of run r08 after its ECO stage (LEF with all 889 ports; SS, TT and FF models pass; `rebuilt` 8 of 8); not built from run r09 | r08 |
+| Detailed-route violations | 0 | 0 after the detailed route and after the ECO route (r08: 42) | r09e |
+| DRC, LVS | no class beyond a stock block's | DRC passes (no marker in the 98 of 486 windows that the deck ran); LVS passes | r09e |
+| Bench runs | every run passes | 17 of 17 items | r09e sign-off |
+| Coverage | 90% of lines and branches | 99.2% of lines, 98.6% of branches, no exclusion | r09e sign-off |
+| Mutants | 26 of 30 and 14 of 20 | 100% and 95% (one control survivor, `GAP_COUNT` bit 19) | r09e sign-off |
+| Scan flush | every chain | all ten chains on the final netlist | r09e |
+| Hand-off views | read back and agree with flat timing | LEF with all 889 ports; SS, TT and FF models within 5 ps at inputs and 10 ps at outputs; `rebuilt` 8 of 8 | r09e |
 
 ### Closed
 
@@ -83,21 +84,31 @@ review or a failing test.
   trunk, spines per column, taps by bisection of at most 50 um, clock
   gates at the centre of their registers and cut into taps, the tree
   builder below the taps, measured tap balance, and clock runs of their
-  own for the banks and register files. On run r09's routed layout,
-  `clk_core` insertion 326.3 ps and skew 45.5 ps at SS; port skew and
+  own for the banks and register files. On run r09e's final layout,
+  `clk_core` insertion 326.5 ps and skew 45.7 ps at SS; port skew and
   clock slew within sign-off's limits.
-- Setup in both modes at every corner, with the hold trim after each
-  shift-mode hold repair (run r09; run r08 missed by 33 ps on host inputs).
-- Routing and LVS: no router marker and no short (run r09), with the
+- Scheduled offsets: 16 of 16 within 15 ps of their target at SS after
+  the ECO stage's offset trim (run r09e; table in the run record and the
+  integration notes 3.2).
+- Setup and hold in both modes at every corner, with the hold trim after
+  each shift-mode hold repair (run r09e: setup +4.7 ps, hold +0.5 ps at
+  FF; run r08 missed setup by 33 ps on host inputs).
+- Electrical: no pin over the slew or capacitance limit (run r09e).
+- The ECO stage on the routed database: the router's DRT-1231 stops came
+  from wires that end on a gcell line inside a pin of their own net; those
+  nets are routed again from their guides (commit ffce7fb, run r09e).
+- Routing and LVS: no router marker and no short (runs r09 and r09e), with the
   register files' M6 straps at 0.160 um (run r08: 34 markers, 10 shorts).
 - The power grid and bump model (integration notes 4): both rails under 2%.
 - Hold repair in both modes from global route on, and hold buffers counted
   by the repair stages' own records.
 - Placed utilization within the own check's band (53.95%, run r09).
+- Hold buffers counted by the repair stages' records: 3,590, 4.98% of
+  the standard-cell area (run r09e).
 - The shift-mode reset constraint (specification 2.4).
 - The hand-off views (`make views`) and their checks (`make check-views`),
   compared by sign-off's `rebuilt` check, with faults registered for
-  sign-off (7 of 7), on run r08's final database.
+  sign-off (7 of 7), on run r09e's final database.
 - The ordering rule under back-to-back same-block writes during merges,
   including a write in stage L in the cycle that the read data merges: bench
   run `ordering` (seed 2) with the checks `merge_data_current`,
@@ -113,20 +124,17 @@ review or a failing test.
 
 ### Open
 
-- The ECO stage of run r09: its router stopped on DRT-1231 (a flop's data
-  pin without an access point) in the third iteration; with commit
-  caa8e52 the stage routed that pin's net again, and the new route stopped
-  the same way on another flop of `u_ingress`. Until the stage runs, hold misses by up to 2.2 ps (12 endpoints), one pin is
-  17.6 ps over the slew limit, and three `clk_media` register-file pins
-  are about 20 ps late of their -40 ps offset; the ECO stage's hold
-  repair, electrical repair and offset trim found each of them on run
-  r09's routed database.
-- The views and the chain of `make signoff` on a final database of the
-  flow as it stands: the committed views are run r08's.
+- `make signoff` from a clean checkout with `build/` empty, and the
+  release 1.0 run (`signoff run --release`), with the README's figures
+  taken from it: about 4.7 hours at twelve threads, not yet run. Run
+  r09e's build began with run r08's synthesis and floorplan, unchanged by
+  content, in a clone of the flow of commit 45eb638 with the ECO route of
+  commit ffce7fb.
+- Hold inside the block is met with little to spare (+0.5 ps at FF,
+  +2.9 ps at SS, where the ECO stage's hold repair aims at 5 ps); the
+  integration notes (6.1) leave those paths to the top's flat timing.
 - Mutant survivor `GAP_COUNT` bit 19: its carry needs about 18 hours of
   bench time in the full slice; the `event_count` unit bench reaches it.
-- No `runs/signoff.csv`: the record check fails until the block closes.
-- No release 1.0: the block is not signed off.
 
 ## Use
 
