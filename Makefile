@@ -41,11 +41,14 @@ gds:       $(DESIGN_DIR)/final.gds
 
 # Each stage has a stamp holding the hash of its inputs' content. The stamp
 # is rewritten only when the hash changes, so a stage reruns only when an
-# input's content does, whatever the files' dates.
+# input's content does, whatever the files' dates. The new hash goes through
+# a file named by the shell's process id and is moved into place, so that
+# two makes in one build (make targets beside make check-views) do not take
+# each other's file.
 define stamp
 	@mkdir -p $(@D)
-	@{ openroad -version; echo '$(SDC_FILES)'; cat $(1); } | sha256sum | cut -c1-16 > $@.new
-	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+	@hash=$$({ openroad -version; echo '$(SDC_FILES)'; cat $(1); } | sha256sum | cut -c1-16); \
+	if [ "$$hash" != "$$(cat $@ 2>/dev/null)" ]; then echo "$$hash" > $@.new.$$$$ && mv $@.new.$$$$ $@; fi
 endef
 
 # Each stage is one OpenROAD session that reads the previous checkpoint. A
