@@ -245,7 +245,9 @@ clone: ``make gds`` (final stage 170 s, stream-out), ``make views``, then
 ``make scan-flush``. The own checks and the view checks were first
 started beside each other and stopped on the content stamps that each
 ``make`` rewrites (``1_floorplan.sha.new`` taken by the other); run again
-one after the other, they rebuilt nothing. The clone's ``signoff/pending``
+one after the other, they rebuilt nothing. Commit b6992b3 names the
+stamp's temporary file by process id, so that makes side by side in one
+build no longer collide; ``make signoff`` runs them in sequence anyway. The clone's ``signoff/pending``
 held only the record row and the own rows. The verdict:
 
 ::
