@@ -176,9 +176,9 @@ The block's insertion delay of each clock, from its pin to the registers'
 clock pins on the final layout with extracted parasitics, is given in the
 following table, as late arrivals of the rising edge without the 5%
 derate of the constraints (run r09, flow of commit 45eb638 with the ECO
-route of commit ffce7fb, final database after the ECO stage; written by
-``flow/clock_report.tcl`` with ``read_spef`` of the final SPEF at each
-corner). The integrator's tree balances the block at its clock pins
+route of commit ffce7fb, final database after the ECO stage; read by the
+report procedure of ``flow/clock_report.tcl`` in a session of its own on
+the final database, with the final SPEF read for each corner). The integrator's tree balances the block at its clock pins
 against these figures.
 
 =========  ======  ==========  ==========  ==========

@@ -341,7 +341,27 @@ on the same build and wrote its 15 figures to ``runs/signoff.csv``:
 The layout picture ``r09_layout.png`` is that of this final database
 (power nets and fill hidden), drawn by the final stage.
 
-6 Findings
+6 Clean-Checkout Run, Stopped in the ECO Stage
+==============================================
+
+A clean clone of commit eb9105e, with ``build/`` linked to an empty
+folder, ran ``make signoff`` at twelve threads from 07:22, beside the
+recording run and two runs of the test command. Synthesis and the
+floorplan took about 2 minutes, then power grid 147 s, placement 699 s,
+clock tree 390 s, global route 775 s and detailed route 6,187 s. Every
+stage stamp from the floorplan to the detailed route equals run r09's
+but the tree stage's, whose script differs from the clone's by one
+message number (commit 1518bd5); the tree's database is the same, since
+the global route's stamp, which hashes it, is equal. The global route's
+reports are identical, and the detailed route's database is byte for byte
+that of run r09 (19,125 violations after the first iteration and 0 at the
+end, as in run r09). The ECO stage then started with the same edits (139
+cells, 276 nets, 87 gcell-edge nets) and was stopped by hand in its route,
+unfinished, before this work was committed: the whole run takes about 4.7
+hours, more than was left. The release run is to be made again from an
+empty folder.
+
+7 Findings
 ==========
 
 * Setup meets at every corner in both modes, before the ECO stage

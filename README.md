@@ -33,9 +33,9 @@ floorplan (unchanged by content); the committed views are this run's.
 Not yet done: `make signoff` from a clean checkout with `build/` empty, and the release 1.0 run, which takes about
 4.7 hours end to end at twelve threads (the detailed route 1.9 hours and
 the ECO stage 1.4 hours of it). The figures below are run r09e's. The test
-command (`.ci/run`) passed on a clean clone of commit 3ebe075 at twelve
-threads; the later commits change the ECO stage, the views and documents,
-none of which the test command runs.
+command (`.ci/run`) passed on a clean clone of commit d76ae94 at twelve
+threads (25 minutes, with an empty `HOME`); the commits after it change
+documents only.
 
 ### RTL freeze and outline
 
@@ -126,10 +126,12 @@ review or a failing test.
 
 - `make signoff` from a clean checkout with `build/` empty, and the
   release 1.0 run (`signoff run --release`), with the README's figures
-  taken from it: about 4.7 hours at twelve threads, not yet run. Run
-  r09e's build began with run r08's synthesis and floorplan, unchanged by
-  content, in a clone of the flow of commit 45eb638 with the ECO route of
-  commit ffce7fb.
+  taken from it: about 4.7 hours at twelve threads. Run r09e's build began
+  with run r08's synthesis and floorplan, unchanged by content, in a clone
+  of the flow of commit 45eb638 with the ECO route of commit ffce7fb. A
+  clean checkout of commit eb9105e reproduced run r09's detailed-route
+  database byte for byte and was stopped in its ECO stage, unfinished
+  (record, section 6).
 - Hold inside the block is met with little to spare (+0.5 ps at FF,
   +2.9 ps at SS, where the ECO stage's hold repair aims at 5 ps); the
   integration notes (6.1) leave those paths to the top's flat timing.
