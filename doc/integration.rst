@@ -368,15 +368,21 @@ loaded and with the block's SPEF, from the functional constraints without
 their driving cells, since the model writer would count the clock port's
 driver into every arc. The SRAM and register-file arcs rest on their
 typical views, so the models' figures through them are estimates at SS and
-FF. The sizes and checksums of the views of run r09 (after its ECO stage)
-are given in the following table. The release run gives its own.
+FF. The sizes and checksums of the views of release 1.0 are given in the
+following table: ``make signoff`` from a clean checkout of commit 80aad61
+with an empty build folder (run record "Run rel1: Release 1.0 from a Clean
+Checkout"). The GDS and the SPEF carry the date of the run that wrote
+them, so their checksums change from run to run; apart from those dates
+they equal run r09e's. The release run's final database is byte for byte
+that of run r09e, so the figures that these notes take from run r09's
+final database hold for release 1.0.
 
 ==========================  ============  ==================================================================
 File                        Size (bytes)  SHA-256
 ==========================  ============  ==================================================================
-``wpq_slice.gds``            118,492,678  bc019dc94e0b48baaa7a66eb56f9166862e0a5f2a6db7b3b87b2f3392bc5819c
+``wpq_slice.gds``            118,492,678  a96923d7cdb3cc698d2d6a76bc282b7861b4e6615ac0ecbba94a3c49b9b2a08a
 ``wpq_slice.v``               29,763,593  51578250ba90cf22340eb2afb01aa6fab07f3eff373f6f4b18c885f4a81a0e4e
-``wpq_slice.spef``           113,513,685  869dfaca042a646dfb9f1888c46ef0241f9d851cd0f654580cbdebdb441ba3f0
+``wpq_slice.spef``           113,513,685  a3398bd7bd77d12299afd071b8423b08a0acf9753f4457c3f52eeb2601a15b69
 ``wpq_slice.lef``                146,856  26b52c574d782888c6b67019a7d1f714d6e6de7886dbcbc53e780f428694a761
 ``wpq_slice_SS.lib``             630,809  81a84dccf56e69f63ca069d9d7ee5581df4c98e40ac2f78ddbe2e6e40474ef7e
 ``wpq_slice_TT.lib``             630,462  d17bd0a4ad33aadaba9ff82d46b4366acbcb84002283797b17d64e3d31bfa39e

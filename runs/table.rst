@@ -28,6 +28,7 @@ r08e   cb4e75c   ECO         -33.0       -0.052      +5.1       0         0     
 r09a   45eb638   clock tree  -16.9       -0.045      +4.2       --        --     clk_core 339 / 29 ps
 r09    45eb638   routed      +3.9        0           -2.2       0         0      7,303 final
 r09e   ffce7fb   ECO         +4.7        0           +0.5       0         0      7,315 final
+rel1   80aad61   release     +4.7        0           +0.5       0         0      7,315 final
 =====  ========  ==========  ==========  ==========  =========  ========  =====  ===================
 
 WNS and TNS are those of ``clk_core`` at placement up to r05; r05's global-route
@@ -64,3 +65,8 @@ after its ECO stage, which ran through with the ECO route of commit
 ffce7fb (the rest of the flow of commit 45eb638), judged by the chain of
 ``make signoff`` in the clone: SIGNOFF OPEN with the record as the only
 open item (section 5 of the record).
+
+Run rel1 is release 1.0: ``make signoff`` from a clean checkout of commit
+80aad61 with an empty build folder, then ``signoff run --release`` on its
+build (record "Run rel1: Release 1.0 from a Clean Checkout"). Both ended SIGNOFF PASS, and its final
+database is byte for byte that of run r09e.

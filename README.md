@@ -12,30 +12,27 @@ port. It is implemented flat on ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C), with
 
 ## Status
 
-The block closes on run r09 after its ECO stage (run r09e; record
-`runs/r09_closing_run.rst`, sections 3 and 5): the chain of `make signoff`
-on its final database ended `SIGNOFF OPEN wpq_slice (not signed off): 29
-passed; open: record`, with every check passing at SS, TT and FF in both
-modes, and every own target check, the view checks and the scan flush
-passed. `signoff run --record` on the same build then ended `SIGNOFF PASS
-wpq_slice: 29 passed; not applicable: lock, frozen, antenna, levels,
-record` and wrote `runs/signoff.csv`; `signoff/pending` is empty.
+**Release 1.0 is signed off** (run rel1; record `runs/rel1_release.rst`).
+A clean checkout of commit 80aad61, with `build/` linked to an empty folder
+and an empty `HOME`, ran `make signoff` at twelve threads in 4 hours 6
+minutes. Every part of it passed, and its sign-off run ended `SIGNOFF PASS
+wpq_slice: 30 passed; not applicable: lock, frozen, antenna, levels`, the
+record check comparing its figures with `runs/signoff.csv`. On the same
+build, `signoff run signoff/wpq_slice.toml --release` ended `SIGNOFF PASS
+wpq_slice: 30 passed; not applicable: lock, frozen, antenna, levels`.
+Lock is not applicable in a clone that has no locked limits beside it;
+`signoff lock` passes in the working checkout. `signoff/pending` is empty.
 
-The run took the frozen RTL with the flow of commit 45eb638 (the register
-files' M6 straps at 0.160 um, a hold trim after each
-shift-mode hold repair, clock taps of at most 50 um) and the ECO route of
-commit ffce7fb, which routes again from their guides the nets whose wire
-ends on a gcell line inside one of their own pins (the cause of the
-router's DRT-1231 stops in the stage's two earlier attempts). It ran in a
-clone at twelve threads, whose build began with run r08's synthesis and
-floorplan (unchanged by content); the committed views are this run's.
-
-Not yet done: `make signoff` from a clean checkout with `build/` empty, and the release 1.0 run, which takes about
-4.7 hours end to end at twelve threads (the detailed route 1.9 hours and
-the ECO stage 1.4 hours of it). The figures below are run r09e's. The test
-command (`.ci/run`) passed on a clean clone of commit d76ae94 at twelve
-threads (25 minutes, with an empty `HOME`); the commits after it change
-documents only.
+The release run's final database is byte for byte that of run r09e (the
+frozen RTL with the flow of commit 45eb638 and the ECO route of commit
+ffce7fb; record `runs/r09_closing_run.rst`, sections 3 and 5), and the
+views that it wrote equal the committed ones (the GDS and SPEF apart from
+their date stamps). Its sign-off report's 99 figures equal run r09e's
+(all but the RTL simulation's run time), so the figures
+below, taken from run r09e, are release 1.0's. The test command
+(`.ci/run`) passed on a clean clone of commit d76ae94 at twelve threads
+(25 minutes, with an empty `HOME`); the commits after it change documents
+only.
 
 ### RTL freeze and outline
 
@@ -78,6 +75,8 @@ review or a failing test.
 
 ### Closed
 
+- Release 1.0: `make signoff` from a clean checkout with `build/` empty
+  and `signoff run --release` on its build, both SIGNOFF PASS (run rel1).
 - The outline with the ratio on the die, and the banks spaced so that no
   read pin meets the bank below.
 - The designed clock structure (integration notes 3.1): root at each pin,
@@ -124,14 +123,6 @@ review or a failing test.
 
 ### Open
 
-- `make signoff` from a clean checkout with `build/` empty, and the
-  release 1.0 run (`signoff run --release`), with the README's figures
-  taken from it: about 4.7 hours at twelve threads. Run r09e's build began
-  with run r08's synthesis and floorplan, unchanged by content, in a clone
-  of the flow of commit 45eb638 with the ECO route of commit ffce7fb. A
-  clean checkout of commit eb9105e reproduced run r09's detailed-route
-  database byte for byte and was stopped in its ECO stage, unfinished
-  (record, section 6).
 - Hold inside the block is met with little to spare (+0.5 ps at FF,
   +2.9 ps at SS, where the ECO stage's hold repair aims at 5 ps); the
   integration notes (6.1) leave those paths to the top's flat timing.
