@@ -8,31 +8,48 @@ start-gap wear-levelling table, and writes whole blocks to a 128-bit media
 port. It is implemented flat on ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C), with
 13 SRAM macros and three asynchronous clocks.
 
-![final layout, run r09e](runs/r09_layout.png)
+![final layout, run r09e, drawn the same by run rel1](runs/r09_layout.png)
 
 ## Status
 
-**Release 1.0 is signed off** (run rel1; record `runs/rel1_release.rst`).
-A clean checkout of commit 80aad61, with `build/` linked to an empty folder
-and an empty `HOME`, ran `make signoff` at twelve threads in 4 hours 6
-minutes. Every part of it passed, and its sign-off run ended `SIGNOFF PASS
-wpq_slice: 30 passed; not applicable: lock, frozen, antenna, levels`, the
-record check comparing its figures with `runs/signoff.csv`. On the same
-build, `signoff run signoff/wpq_slice.toml --release` ended `SIGNOFF PASS
-wpq_slice: 30 passed; not applicable: lock, frozen, antenna, levels`.
-Lock is not applicable in a clone that has no locked limits beside it;
-`signoff lock` passes in the working checkout. `signoff/pending` is empty.
+### Release 1.0
 
-The release run's final database is byte for byte that of run r09e (the
-frozen RTL with the flow of commit 45eb638 and the ECO route of commit
-ffce7fb; record `runs/r09_closing_run.rst`, sections 3 and 5), and the
-views that it wrote equal the committed ones (the GDS and SPEF apart from
-their date stamps). Its sign-off report's 99 figures equal run r09e's
-(all but the RTL simulation's run time), so the figures
-below, taken from run r09e, are release 1.0's. The test command
-(`.ci/run`) passed on a clean clone of commit d76ae94 at twelve threads
-(25 minutes, with an empty `HOME`); the commits after it change documents
-only.
+Release 1.0 is signed off, from commit 80aad61 (run rel1; record
+`runs/rel1_release.rst`).
+
+- `make signoff` on a clean checkout of commit 80aad61, with `build/`
+  linked to an empty folder and an empty `HOME`, at twelve threads: every
+  part passed in 4 hours 6 minutes (views, view checks, sign-off, own
+  target checks, scan flush). Its sign-off run: `SIGNOFF PASS wpq_slice:
+  30 passed; not applicable: lock, frozen, antenna, levels`, the record
+  check comparing its figures with `runs/signoff.csv` (17 of 17).
+- `signoff run signoff/wpq_slice.toml --release` on the same build:
+  `SIGNOFF PASS wpq_slice: 30 passed; not applicable: lock, frozen,
+  antenna, levels`. Lock is not applicable in a clone that has no locked
+  limits beside it; `signoff lock` passes in the working checkout.
+  `signoff/pending` is empty.
+- The release's final database is byte for byte that of run r09e (the
+  frozen RTL with the flow of commit 45eb638 and the ECO route of commit
+  ffce7fb; record `runs/r09_closing_run.rst`, sections 3 and 5), its
+  sign-off report's 99 figures equal run r09e's (all but the RTL
+  simulation's run time), and the views that it wrote equal the committed
+  ones (the GDS and SPEF apart from their date stamps; sizes and
+  checksums in the integration notes, section 6).
+- Open items of the release, neither of which fails a limit:
+  - hold inside the block is met with little to spare, +0.5 ps at FF and
+    +2.9 ps at SS, where the ECO stage's hold repair aims at 5 ps; timing
+    at the top can read hold inside a block 4 to 6 ps worse than alone,
+    so the integration notes (6.1) leave those paths to the top's flat
+    timing;
+  - the control mutant `GAP_COUNT` bit 19 survives in the full slice,
+    since its carry needs about 18 hours of bench time there (control
+    mutants 19 of 20 caught, 95% against at least 70%); the `event_count`
+    unit bench reaches it.
+
+The figures below are the release run's (rel1, commit 80aad61). The test
+command (`.ci/run`) passed on a clean clone of commit d76ae94 at twelve
+threads (25 minutes, with an empty `HOME`); the commits after it change
+documents only.
 
 ### RTL freeze and outline
 
@@ -49,29 +66,29 @@ review or a failing test.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, `clk_core` at SS | 1.0 GHz | met: WNS +4.7 ps at SS in func, every corner and both modes met | r09e |
-| Hold, both modes | met at SS and FF | met: +2.9 ps at SS, +4.7 ps at TT, +0.5 ps at FF | r09e |
+| Clock, `clk_core` at SS | 1.0 GHz | met: WNS +4.7 ps at SS in func, every corner and both modes met | rel1 |
+| Hold, both modes | met at SS and FF | met: +2.9 ps at SS, +4.7 ps at TT, +0.5 ps at FF | rel1 |
 | Sustained drain (`bench_drain_gbps`) | at least 10.6 GB/s | 10.651 GB/s | bench `workload` |
-| Placed cells | about 50,000 | 53,302 cells in the final database | r09e |
-| Utilization | 53% at the start | 53.05% at the floorplan; 53.95% placed (own check, 53 +- 1%) | r09e |
-| Outline | die height 1.5 times width | 1.4998, 45,826.8 um2 (goals) | r09e |
-| Layers | routing to M7, M8 and M9 power | as given (0 nets above M7) | r09e |
-| SLVT share | at most 25% of cells | 1.99% | r09e |
-| Static IR drop | at most 2% per rail | VDD 1.65% (11.5 mV), VSS 1.69% (11.8 mV) | r09e |
-| `clk_core` insertion | at most 350 ps | 326.5 ps at SS, 210.9 ps at FF (r08: 351.9) | r09e |
-| `clk_core` skew, flops without an offset | at most 80 ps | 45.7 ps at SS, 36.6 ps at FF (r08: 95.9, 58.6) | r09e |
-| Scheduled offsets | at most 60 ps, within 15 ps of target at SS | 16 of 16 within target, -36.6 to -52.3 ps at SS against -40 ps | r09e |
-| Hold-buffer area | under 10% of cell area | 4.98% (3,590 cells, 364.4 um2) | r09e |
-| Port skew, clock slew | sign-off limits | pass (18.8 ps, 33.5 ps) | r09e |
-| Electrical (slew, capacitance, fanout) | sign-off limits | pass; worst slew 263.5 ps against 320 ps at SS | r09e |
-| Global-route overflow | 0 | 0 | r09 |
-| Detailed-route violations | 0 | 0 after the detailed route and after the ECO route (r08: 42) | r09e |
-| DRC, LVS | no class beyond a stock block's | DRC passes (no marker in the 98 of 486 windows that the deck ran); LVS passes | r09e |
-| Bench runs | every run passes | 17 of 17 items | r09e sign-off |
-| Coverage | 90% of lines and branches | 99.2% of lines, 98.6% of branches, no exclusion | r09e sign-off |
-| Mutants | 26 of 30 and 14 of 20 | 100% and 95% (one control survivor, `GAP_COUNT` bit 19) | r09e sign-off |
-| Scan flush | every chain | all ten chains on the final netlist | r09e |
-| Hand-off views | read back and agree with flat timing | LEF with all 889 ports; SS, TT and FF models within 5 ps at inputs and 10 ps at outputs; `rebuilt` 8 of 8 | r09e |
+| Placed cells | about 50,000 | 53,302 cells in the final database | rel1 |
+| Utilization | 53% at the start | 53.05% at the floorplan; 53.95% placed (own check, 53 +- 1%) | rel1 |
+| Outline | die height 1.5 times width | 1.4998, 45,826.8 um2 (goals) | rel1 |
+| Layers | routing to M7, M8 and M9 power | as given (0 nets above M7) | rel1 |
+| SLVT share | at most 25% of cells | 1.99% | rel1 |
+| Static IR drop | at most 2% per rail | VDD 1.65% (11.5 mV), VSS 1.69% (11.8 mV) | rel1 |
+| `clk_core` insertion | at most 350 ps | 326.5 ps at SS, 210.9 ps at FF (r08: 351.9) | rel1 |
+| `clk_core` skew, flops without an offset | at most 80 ps | 45.7 ps at SS, 36.6 ps at FF (r08: 95.9, 58.6) | rel1 |
+| Scheduled offsets | at most 60 ps, within 15 ps of target at SS | 16 of 16 within target, -36.6 to -52.3 ps at SS against -40 ps | rel1 |
+| Hold-buffer area | under 10% of cell area | 4.98% (3,590 cells, 364.4 um2) | rel1 |
+| Port skew, clock slew | sign-off limits | pass (18.8 ps, 33.5 ps) | rel1 |
+| Electrical (slew, capacitance, fanout) | sign-off limits | pass; worst slew 263.5 ps against 320 ps at SS | rel1 |
+| Global-route overflow | 0 | 0 | rel1 |
+| Detailed-route violations | 0 | 0 after the detailed route and after the ECO route (r08: 42) | rel1 |
+| DRC, LVS | no class beyond a stock block's | DRC passes (no marker in the 98 of 486 windows that the deck ran); LVS passes | rel1 |
+| Bench runs | every run passes | 17 of 17 items | rel1 sign-off |
+| Coverage | 90% of lines and branches | 99.2% of lines, 98.6% of branches, no exclusion | rel1 sign-off |
+| Mutants | 26 of 30 and 14 of 20 | 100% and 95% (one control survivor, `GAP_COUNT` bit 19) | rel1 sign-off |
+| Scan flush | every chain | all ten chains on the final netlist | rel1 |
+| Hand-off views | read back and agree with flat timing | LEF with all 889 ports; SS, TT and FF models within 5 ps at inputs and 10 ps at outputs; `rebuilt` 8 of 8 | rel1 |
 
 ### Closed
 
