@@ -358,8 +358,9 @@ that of run r09 (19,125 violations after the first iteration and 0 at the
 end, as in run r09). The ECO stage then started with the same edits (139
 cells, 276 nets, 87 gcell-edge nets) and was stopped by hand in its route,
 unfinished, before this work was committed: the whole run takes about 4.7
-hours, more than was left. The release run is to be made again from an
-empty folder.
+hours, more than was left. The release run was made again from an empty
+folder as run rel1 (record "Run rel1: Release 1.0 from a Clean Checkout"),
+whose final database is byte for byte this run's.
 
 7 Findings
 ==========
