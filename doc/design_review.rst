@@ -309,3 +309,78 @@ with its cause, the fix and the run that shows the result.
      - low
      - Recorded once the block closes.
      - ``runs/signoff.csv`` written from run r09e by ``signoff run --record``, whose verdict was SIGNOFF PASS with 29 checks passed (closed)
+
+4 Review of Release 1.1
+=======================
+
+Release 1.0 drives the ring outputs from logic. Release 1.1 registers them
+as a functional ECO on release 1.0's final database (specification 7.1).
+The change was read against the requirements and release 1.0's views, and
+each case that held is listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - ``ring_out_valid`` and ``ring_out_data`` follow ``ring_in_valid``
+       and ``ring_in_data[7]`` in the same cycle, so in a chain of four
+       slices each slice's ring input arrives at the input arrival of the
+       one before plus its through delay and the wire, not within the 4 ns
+       that each slice is held to.
+     - high
+     - Nine scan flops on ``clk_ring`` in the ring node, loaded from the
+       former output logic. A node forwards two cycles after arrival.
+     - own check of every timing model for an arc from a ring input to a
+       ring output (fails on release 1.0's models); bench latency monitor
+       on every forwarded byte; bench ring of four nodes
+   * - E1
+     - Copying only the new registers' fan-in cones leaves the output
+       buffers on the old logic, which keeps its loads, so the new flops
+       drive only chain 9, equivalence fails on all nine outputs and the
+       models keep the through arcs.
+     - medium
+     - The cones of the nine output ports are copied too, each output
+       buffer is driven from its new flop, and the old output logic is
+       swept.
+     - sign-off ``equiv`` of the ECO netlist with the resynthesized
+       patched RTL; the model arc check
+   * - E2
+     - The start database is filled, so with every other cell locked the
+       new cells find no legal site.
+     - medium
+     - The fillers are removed first and placed again after the route.
+       The fillers stand under the ``[frozen]`` table's ``except``.
+     - ECO run record, frozen check figures
+   * - E3
+     - The new scan hops of chain 9 need hold buffers in the shift mode at
+       FF, where release 1.0 had +0.5 ps. A repair made after the route is
+       neither placed nor routed before fill and GDS.
+     - medium
+     - Repair in both modes at SS and FF before the incremental placement
+       and route. Each later repair is placed and routed again.
+     - sign-off ``routing``, ``lvs`` and ``slack`` on the ECO database;
+       goals on every slack figure no worse than release 1.0's
+   * - E4
+     - Release 1.0 dropped ``ring_out_valid`` at once through the
+       synchronizer's asynchronous clear. The registered valid clears only
+       at the next edge, so the next slice takes one more byte from a node
+       that is already in reset.
+     - low
+     - The specification states that ``ring_out_valid`` is low from the
+       first ``clk_ring`` edge after ``rst_ring_n`` falls, and the bench
+       checks that edge.
+     - bench run ``reset_ring`` (``rst_ring_n`` alone in mid-frame)
+   * - E5
+     - Chain 9 grows from 80 to 89 flops. An odd length inverts the flushed
+       pattern at ``scan_out[9]``, and the flush reads the lengths from a
+       chain report written once at placement.
+     - low
+     - The ECO writes a new chain report with the 89 flops in order. The
+       integration notes give the new length and polarity.
+     - scan flush of all ten chains on the ECO netlist

@@ -197,15 +197,20 @@ Byte    Field     Meaning
 ======  ========  ====================================================
 
 The slice forwards a response frame unchanged and a request with HOP above 0
-with HOP decremented, one cycle later. The valid of a forwarded frame's first
-byte is decided by the byte that arrives behind it, so ``ring_out_valid``
-follows ``ring_in_valid`` and ``ring_in_data[7]`` within the same cycle. The
-port budgets of 4 ns on each side leave that through path 2 ns. It answers a request with HOP = 0 by a
+with HOP decremented. It answers a request with HOP = 0 by a
 response frame with HOP = 0, CMD[7] = 1, the write flag of the request, the
 status, the address and the data (read data, or the write data echoed).
 Status codes are 0 OK, 1 BUSY and 2 ERROR. The controller keeps one request
 outstanding and sends the next only after the response to the last has
 returned.
+
+``ring_out_valid`` and ``ring_out_data`` come from flops on ``clk_ring``, so
+no path runs from a ring input to a ring output. A byte that the slice
+samples at edge t leaves after edge t + 1 and is sampled by the next node at
+edge t + 2, two cycles per node. ``ring_out_valid`` is low from the first
+``clk_ring`` edge after ``rst_ring_n`` falls. Release 1.0 drove both outputs
+from logic, forwarded one cycle after arrival and marked them in its pin
+table as combinational from ``ring_in_valid`` and ``ring_in_data[7]``.
 
 4.2 Outcomes where requests meet
 --------------------------------

@@ -91,6 +91,10 @@ Reset              Minimum asserted length          Set by
 No port accepts a transfer while the logic behind it is in reset. The host
 port ignores ``host_valid`` in reset, the media port drives no valid and
 ignores ``media_rd_valid``, and the ring node passes no byte.
+``ring_out_valid`` is low from the first ``clk_ring`` edge after
+``rst_ring_n`` falls until the node forwards or sends a frame after the
+reset. A frame that was on the line when the reset fell is cut, and the next
+node drops it as a frame that stopped early.
 
 2.2 Core and media flush
 ------------------------
@@ -153,7 +157,7 @@ In shift the tester holds ``scan_mode`` and ``scan_en`` at 1 and runs every
 clock pin at 100 MHz. It holds all three reset pins inactive (high) for the
 whole shift. In scan mode each domain reset comes straight from its pin
 through the reset bypass, so a reset pin that fell during shift would reach
-the registers' reset logic and the ring outputs within the same cycle. The
+the registers' reset logic within the same cycle. The
 tester asserts a reset only with ``scan_en`` low, and the shift constraints
 hold the reset pins at 1.
 
@@ -575,11 +579,25 @@ Byte    Field     Meaning
 ======  ========  ====================================================
 
 Status is 0 (OK), 1 (BUSY) or 2 (ERROR, unmapped address). A node forwards a
-response frame unchanged and a request with HOP above 0 with HOP less one,
-one cycle later. It takes a request with HOP = 0, performs it and sends a
-response frame with HOP = 0, CMD[7] = 1, its status, the same address and the
-read data (or the write data). The ring controller keeps one request on the
-ring at a time and sends the next only after the response has returned.
+response frame unchanged and a request with HOP above 0 with HOP less one.
+It takes a request with HOP = 0, performs it and sends a response frame with
+HOP = 0, CMD[7] = 1, its status, the same address and the read data (or the
+write data). The ring controller keeps one request on the ring at a time and
+sends the next only after the response has returned. A node sends its
+response on a quiet line. A frame that arrives while the node sends its
+response, and a request for the node while it still holds an access, are
+dropped, which the controller's rule of one request keeps from happening.
+
+``ring_out_valid`` and ``ring_out_data`` are flop outputs on ``clk_ring``.
+A node forwards a frame two ``clk_ring`` cycles after it arrives: byte i of a
+frame whose byte 0 the node samples at edge t leaves on ``ring_out`` after
+edge t + i + 1, so that the next node samples it at edge t + i + 2. A
+frame's contents, the idle cycle between frames and the point at which a
+response starts (the first quiet line cycle after the access) are those of
+release 1.0, each one cycle later at ``ring_out``. A slice thus has no path
+from a ring input to a ring output, and a ring of four slices adds eight
+cycles to every round trip. Release 1.0 drove both outputs from logic and
+forwarded one cycle after arrival.
 
 The node answers BUSY, without an access, while it sees the core in reset
 or a flush that a core reset started, or the table initialization running.

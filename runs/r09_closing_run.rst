@@ -265,8 +265,8 @@ sign-off figures are given in the following table.
 Item                            r09e
 ==============================  ==========================================================
 setup, func                     +4.7 ps at SS (``host_data[281]`` to
-                                ``u_ingress.p_data[281]_reg/D``), +85.4 ps at TT, +129.6 ps
-                                at FF
+                                ``u_ingress.p_data[281]_reg/D``), +81.4 ps at TT, +113.9 ps
+                                at FF (corrected from the sign-off report of run rel1)
 setup, shift                    +252.3 ps at SS
 hold, func and shift            +2.9 ps at SS (``u_ingress.p_data[188]`` to
                                 ``l_data[188]``), +4.7 ps at TT, +0.5 ps at FF

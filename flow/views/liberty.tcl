@@ -27,9 +27,10 @@ read_spef $::env(DESIGN_DIR)/final.spef
 # input (about 25 ps here), and the integrator's own driver takes its place
 # at the top, so the model is written from a copy without set_driving_cell.
 file mkdir $views/run
-set sdc_copy $views/run/wpq_slice_func_$corner.sdc
-set source   [open constraints/wpq_slice_func.sdc]
-set copy     [open $sdc_copy w]
+set constraints [expr {[info exists ::env(VIEW_CONSTRAINTS)] ? $::env(VIEW_CONSTRAINTS) : "constraints"}]
+set sdc_copy    $views/run/wpq_slice_func_$corner.sdc
+set source      [open $constraints/wpq_slice_func.sdc]
+set copy        [open $sdc_copy w]
 foreach line [split [read -nonewline $source] \n] {
   if {![regexp {^\s*set_driving_cell\M} $line]} {
     puts $copy $line

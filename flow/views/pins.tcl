@@ -14,7 +14,8 @@ read_db $::env(DESIGN_DIR)/final.odb
 
 # Only the clocks of the ports are wanted here, so the budgets may count
 # from the ideal clock edge.
-source constraints/wpq_slice_func.sdc
+set constraints [expr {[info exists ::env(VIEW_CONSTRAINTS)] ? $::env(VIEW_CONSTRAINTS) : "constraints"}]
+source $constraints/wpq_slice_func.sdc
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]

@@ -21,7 +21,8 @@ read_db   $::env(DESIGN_DIR)/final.odb
 read_spef -corner slow $::env(DESIGN_DIR)/final.spef
 read_spef -corner fast $::env(DESIGN_DIR)/final.spef
 
-set committed constraints/wpq_slice_$mode.sdc
+set constraints [expr {[info exists ::env(VIEW_CONSTRAINTS)] ? $::env(VIEW_CONSTRAINTS) : "constraints"}]
+set committed   $constraints/wpq_slice_$mode.sdc
 set clock_tree_built 1
 source $committed
 

@@ -19,9 +19,10 @@ read_spef $::env(DESIGN_DIR)/final.spef
 
 # The model is written without input drivers, so the flat block is timed
 # without them too.
-set sdc_copy $check/wpq_slice_func_$corner.sdc
-set source   [open constraints/wpq_slice_func.sdc]
-set copy     [open $sdc_copy w]
+set constraints [expr {[info exists ::env(VIEW_CONSTRAINTS)] ? $::env(VIEW_CONSTRAINTS) : "constraints"}]
+set sdc_copy    $check/wpq_slice_func_$corner.sdc
+set source      [open $constraints/wpq_slice_func.sdc]
+set copy        [open $sdc_copy w]
 foreach line [split [read -nonewline $source] \n] {
   if {![regexp {^\s*set_driving_cell\M} $line]} {
     puts $copy $line

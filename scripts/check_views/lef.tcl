@@ -126,6 +126,70 @@ if {[dict exists $blocked M9]} {
 }
 
 # ----------------------------------------------------------------------------
+# Pins against an earlier release
+# ----------------------------------------------------------------------------
+
+# A later release of the block keeps the outline and every pin of the
+# earlier one: name, direction, use, layers and shapes.
+proc pin_shapes {mterm} {
+  set shapes {}
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return [lsort $shapes]
+}
+
+set reference_lef ""
+if {[info exists ::env(REFERENCE_LEF)] && $::env(REFERENCE_LEF) ne ""} {
+  set reference_lef $::env(REFERENCE_LEF)
+  set reference_db  [odb::dbDatabase_create]
+  odb::read_lef $reference_db $::env(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+  if {[catch {odb::read_lef $reference_db $reference_lef} library] || $library eq "NULL"} {
+    puts "VIEWS LEF FAIL: OpenROAD reads no abstract from $reference_lef"
+    exit 1
+  }
+  set reference [$reference_db findMaster wpq_slice]
+  if {$reference eq "NULL"} {
+    puts "VIEWS LEF FAIL: $reference_lef holds no macro wpq_slice"
+    exit 1
+  }
+
+  foreach {what getter} {width getWidth height getHeight} {
+    if {[$master $getter] != [$reference $getter]} {
+      lappend failures [format "%s %.3f um, %.3f um in %s" $what \
+        [expr {double([$master $getter]) / $dbu}] [expr {double([$reference $getter]) / $dbu}] $reference_lef]
+    }
+  }
+
+  set reference_terms {}
+  foreach mterm [$reference getMTerms] {
+    dict set reference_terms [$mterm getName] $mterm
+  }
+  dict for {name mterm} $reference_terms {
+    if {![dict exists $terms $name]} {
+      lappend failures "$name: in $reference_lef, not in the LEF"
+      continue
+    }
+    set current [dict get $terms $name]
+    foreach {what getter} {direction getIoType use getSigType} {
+      if {[$current $getter] ne [$mterm $getter]} {
+        lappend failures "$name: $what [$current $getter], [$mterm $getter] in $reference_lef"
+      }
+    }
+    if {[pin_shapes $current] ne [pin_shapes $mterm]} {
+      lappend failures "$name: shapes differ from $reference_lef"
+    }
+  }
+  dict for {name mterm} $terms {
+    if {![dict exists $reference_terms $name]} {
+      lappend failures "$name: not in $reference_lef"
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Verdict
 # ----------------------------------------------------------------------------
 
@@ -136,4 +200,8 @@ if {[llength $failures]} {
   puts "VIEWS LEF FAIL: [llength $failures] items"
   exit 1
 }
-puts "VIEWS LEF PASS: [dict size $ports] netlist ports and two supply pins, each as the pin table gives it"
+if {$reference_lef ne ""} {
+  puts "VIEWS LEF PASS: [dict size $ports] netlist ports and two supply pins, each as the pin table gives it and as $reference_lef has it"
+} else {
+  puts "VIEWS LEF PASS: [dict size $ports] netlist ports and two supply pins, each as the pin table gives it"
+}

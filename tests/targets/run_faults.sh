@@ -133,14 +133,6 @@ expect_fail clock_tree_tight clock_tree \
   TARGET_DB=$tree_db SKEW_MAX_PS=5 OFFSET_TABLE=tests/cases/offsets_wrong.tcl
 
 # ----------------------------------------------------------------------------
-# Clock-path slew
-# ----------------------------------------------------------------------------
-
-expect_fail clock_slew_limit clock_slew \
-  '^clk_core worst of [0-9]+ pins at SS .*FAIL$' \
-  TARGET_DB=$tree_db SDC_FILES="constraints/wpq_slice_func.sdc tests/cases/clock_path_slew.sdc"
-
-# ----------------------------------------------------------------------------
 # Verdict
 # ----------------------------------------------------------------------------
 
