@@ -413,3 +413,81 @@ File                        Size (bytes)  SHA-256
   4 to 6 ps worse than the block alone, so the top's flat timing is the
   check for those paths (``u_ingress`` data registers and the scan input
   of ``u_replay``).
+
+7 Release 1.1
+=============
+
+7.1 What Changes
+----------------
+
+Release 1.1 registers the ring outputs. ``ring_out_valid`` and
+``ring_out_data[7:0]`` come from nine scan flops on ``clk_ring`` beside
+their pins, so the block has no path from a ring input to a ring output,
+and a slice forwards a frame two ``clk_ring`` cycles after it arrives, one
+more than release 1.0. A ring of four slices thus takes four more cycles
+for every round trip. ``ring_out_valid`` is low from the first ``clk_ring``
+edge after ``rst_ring_n`` falls. Everything else that the integrator sees
+is release 1.0's: the outline, the pins and their order (the abstract is
+byte for byte release 1.0's), the port budgets, the resets, the power grid
+and the other clocks.
+
+Release 1.1 was made as an ECO on release 1.0's final database. The
+RTL, bench and constraint changes are the patches in ``eco/patches``, and
+the ECO stages are in ``eco/``. Its sign-off configuration is
+``signoff/wpq_slice_eco1.toml``, and its views are committed under
+``views/wpq_slice_eco1/``, beside release 1.0's under ``views/``.
+
+7.2 Ring Port Timing
+--------------------
+
+The nine flops are clocked from a branch of their own at the end of the
+``clk_ring`` trunk, so that they are clocked near the ring's mean arrival,
+from which the port budgets count. The ring outputs leave at the
+following delays after the ``clk_ring`` pin, read by the flat timing check
+of the views on the final layout of run eco1.
+
+======  ====================================
+Corner  Clock to ``ring_out_*`` (ps)
+======  ====================================
+SS      333.6 to 372.7
+TT      253.2 to 279.3
+FF      206.9 to 224.9
+======  ====================================
+
+The ring budgets stay at 4 ns in and out. A slice's ring output now
+depends on its clock alone, so the budgets of chained slices add up at the
+top.
+
+7.3 Scan Chain 9
+----------------
+
+Chain 9 takes the nine flops after its 80 ``clk_ring`` flops of release
+1.0, in the order ``ring_out_valid``, ``ring_out_data[1]`` to
+``ring_out_data[7]``, ``ring_out_data[0]``, next to the ``scan_out[9]``
+pin. It is 89 flops long, an odd length, so ``scan_out[9]`` shows the
+shifted pattern inverted. The other chains are unchanged.
+
+7.4 Views
+---------
+
+The views of release 1.1 are those of section 6, written by ``make
+eco1-views`` from the ECO's final database into ``build/eco1/views`` and
+checked by ``make eco1-check-views``, which adds two checks: the abstract's
+outline and pins against release 1.0's, and no timing arc from a ring
+input to a ring output in any model. The sizes and checksums of the views
+of run eco1 are given in the following table.
+
+==========================  ============  ==================================================================
+File                        Size (bytes)  SHA-256
+==========================  ============  ==================================================================
+``wpq_slice.gds``            118,623,782  9449d1a6679b99d8114bbaea148bbdda083f619ce045b8e4f4d6fbd073f71428
+``wpq_slice.v``               29,762,461  d9c84e030d13776e44d8c86a194d75ae6686629e4c4578abbd25090393f4901f
+``wpq_slice.spef``           113,723,353  74aef637bb21610e77f4b81bd13927ab1734b3c633d7abf76f04a22e1c3f79b3
+``wpq_slice.lef``                146,856  26b52c574d782888c6b67019a7d1f714d6e6de7886dbcbc53e780f428694a761
+``wpq_slice_SS.lib``             612,314  d2b66d051892c119a3fb123c3ab9d5bad7efd5637c0fed91afc9bf44233265b1
+``wpq_slice_TT.lib``             612,141  559a73899ec0f3eed18e103544d2308f6f014c34decffdf9794a48be59e4efed
+``wpq_slice_FF.lib``             611,537  e20fa2b6f39d26754a695684f4d988be490b2920aa4b1ab1c13213352c340b7c
+``wpq_slice_func.sdc``             8,409  6da8d30b9a4c66f97a6f78cd0e2cd8be91147b301484fbae67b9a29b694c4768
+``wpq_slice_shift.sdc``            7,822  dff032348e35dc729b58a0a386c10f4c4f035c406a4073d32c81d2e87b807b2d
+``wpq_slice.pins.csv``            56,306  6c37686dae99db1b50cbd93754458b88d65eae82cf3d223eca05f5196bfaa08e
+==========================  ============  ==================================================================

@@ -294,10 +294,13 @@ while {1} {
 set trunk_net [[$trunk_end findITerm Y] getNet]
 utl::info FLW 134 "ring output clock from [$trunk_net getName], the output of [$trunk_end getName]"
 
+# A net must not share its name with an instance: a SPEF reader takes the
+# net's internal node NAME:N for pin N of the instance and drops it
+# (STA-1652 in run eco1, whose first clock nets were named so).
 set branch_buffer [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_L] eco1_clk_ring_out_0]
-set branch_net    [odb::dbNet_create $block eco1_clk_ring_out_0]
+set branch_net    [odb::dbNet_create $block eco1_clk_ring_branch]
 set clock_buffer  [odb::dbInst_create $block [$db findMaster BUFx4f_ASAP7_75t_L] eco1_clk_ring_out]
-set clock_net     [odb::dbNet_create $block eco1_clk_ring_out]
+set clock_net     [odb::dbNet_create $block eco1_clk_ring_leaf]
 $branch_net setSigType CLOCK
 $clock_net  setSigType CLOCK
 [$branch_buffer findITerm A] connect $trunk_net

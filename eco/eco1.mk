@@ -45,9 +45,9 @@ define eco1_stage
 	@start=$$(date +%s); \
 	RELEASE_DIR=$(RELEASE_DIR) ECO1_DIR=$(ECO1_DIR) DESIGN_DIR=$(ECO1_DIR) ECO1_SYNTH=$(ECO1_SYNTH) ECO1_SRC=$(ECO1_SRC) \
 	THREADS=$(ECO1_THREADS) SDC_FILES=$(ECO1_SRC)/constraints/wpq_slice_func.sdc SHIFT_SDC=$(ECO1_SRC)/constraints/wpq_slice_shift.sdc \
-	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit $(1) 2>&1 | tee $(ECO1_DIR)/logs/$(@F:.odb=.log); \
+	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit $(1) 2>&1 | tee $(ECO1_DIR)/logs/$(if $(2),$(2),$(@F:.odb=.log)); \
 	status=$$?; \
-	echo "$(@F) $$(( $$(date +%s) - start )) s at $(ECO1_THREADS) threads" >> $(ECO1_DIR)/reports/runtime.rpt; \
+	echo "$(@F) $(notdir $(1)) $$(( $$(date +%s) - start )) s at $(ECO1_THREADS) threads" >> $(ECO1_DIR)/reports/runtime.rpt; \
 	if [ $$status -ne 0 ]; then rm -f $@; fi; \
 	exit $$status
 endef

@@ -143,6 +143,78 @@ proc destroy_wires {names} {
   }
 }
 
+# Release 1.0's ECO stage found the cause of the router's DRT-1231 stops
+# (flow/eco.tcl, where this procedure stands too; it is repeated here so
+# that release 1.0's stage inputs stay as they are). The ECO's first
+# route stopped so in its third iteration, on u_drain_select.older[153].
+# A routed wire can end exactly on a gcell line inside a pin of its own net,
+# away from the pin's access point (run r09: the wire of u_ingress.l_data[155]
+# ends at x = 17.100 um, a gcell line, on the M2 shape of
+# u_ingress.t_data[155]_reg/D, whose access point is at 17.109 um). A later
+# router iteration whose worker ends on that line takes the pin into the
+# worker by the wire's end but finds none of its access points inside, and
+# stops with DRT-1231. Both pins that stopped run r09's ECO route were of this
+# kind, among 87 such nets of its detailed route (27 on standard cells, 60 on
+# macro pins). Their wires are destroyed too, and the router connects them
+# again from their guides.
+proc gcell_edge_nets {} {
+  set grid [$::block getGCellGrid]
+  set lines_x [dict create]
+  set lines_y [dict create]
+  foreach x [$grid getGridX] { dict set lines_x $x 1 }
+  foreach y [$grid getGridY] { dict set lines_y $y 1 }
+  set names {}
+  set path_itr [odb::dbWirePathItr]
+  set path     [odb::dbWirePath]
+  set shape    [odb::dbWirePathShape]
+  foreach net [$::block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    # wire ends and joints that lie on a gcell line
+    set ends {}
+    $path_itr begin [$net getWire]
+    while {[$path_itr getNextPath $path]} {
+      set point [$path cget -point]
+      lappend ends [$point getX] [$point getY] [[$path cget -layer] getName]
+      while {[$path_itr getNextShape $shape]} {
+        set point [$shape cget -point]
+        lappend ends [$point getX] [$point getY] [[$shape cget -layer] getName]
+      }
+    }
+    set edge_ends {}
+    foreach {x y layer} $ends {
+      if {[dict exists $lines_x $x] || [dict exists $lines_y $y]} {
+        lappend edge_ends $x $y $layer
+      }
+    }
+    if {[llength $edge_ends] == 0} {
+      continue
+    }
+    set found 0
+    foreach iterm [$net getITerms] {
+      foreach geometry [$iterm getGeometries] {
+        lassign $geometry layer rect
+        set layer_name [$layer getName]
+        foreach {x y end_layer} $edge_ends {
+          if {$end_layer eq $layer_name
+              && $x >= [$rect xMin] && $x <= [$rect xMax]
+              && $y >= [$rect yMin] && $y <= [$rect yMax]} {
+            set found 1
+            break
+          }
+        }
+        if {$found} break
+      }
+      if {$found} break
+    }
+    if {$found} {
+      lappend names [$net getName]
+    }
+  }
+  return $names
+}
+
 # The router can stop with DRT-1231 on a pin of a net that was not touched;
 # the message names the pin, whose net is then routed again.
 proc blocked_nets {log_file} {
@@ -184,12 +256,45 @@ proc eco_round {round} {
   }
   global_route -start_incremental
 
-  # every new cell is moved once, so that the global router takes its nets
+  # The global router takes only the nets that are made, connected or moved
+  # in its incremental window, while the cone and stitch steps made theirs
+  # in sessions of their own. Such a net between cells that legalization
+  # left in place got no guide, and the detailed router left it open without
+  # a word (run eco1: 22 nets, open in LVS); moving a cell by a site and back
+  # made no guide either. Every net of a new cell without a guide is thus
+  # made again here, on the same pins and under its own name.
+  set remade 0
   foreach inst [$block getInsts] {
-    if {[is_new [$inst getName]]} {
-      $inst setPlacementStatus PLACED
-      $inst setLocation {*}[$inst getLocation]
+    if {![is_new [$inst getName]]} {
+      continue
     }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [llength [$net getGuides]] > 0 || [llength [$net getBTerms]] > 0} {
+        continue
+      }
+      set name  [$net getName]
+      set type  [$net getSigType]
+      set pins  [$net getITerms]
+      set fresh [odb::dbNet_create $block ${name}_remade]
+      $fresh setSigType $type
+      foreach pin $pins {
+        $pin disconnect
+        $pin connect $fresh
+      }
+      odb::dbNet_destroy $net
+      $fresh rename $name
+      incr remade
+    }
+  }
+  utl::info FLW 168 "round $round: $remade nets without a guide made again"
+
+  # The first round repairs on wire estimates from the cells' places, made
+  # once the nets are final.
+  if {$round == 1} {
+    load_mode func
+    estimate_parasitics -placement
+    report_state $::state_report "Before round 1, placement estimates"
   }
 
   load_mode func
@@ -235,10 +340,6 @@ proc eco_round {round} {
   }
   check_placement -verbose
   global_connect
-  global_route -end_incremental -verbose
-  foreach object [concat $::frozen_cells $::frozen_nets] {
-    $object setDoNotTouch 0
-  }
 
   # nets of every new cell, and release 1.0 nets that gained or lost a pin
   set reroute [dict create]
@@ -256,19 +357,53 @@ proc eco_round {round} {
       }
     }
   }
+
+  foreach object [concat $::frozen_cells $::frozen_nets] {
+    $object setDoNotTouch 0
+  }
+  global_route -end_incremental -verbose
+
+  # every net to route has a guide
+  set unguided {}
+  foreach name [dict keys $reroute] {
+    set net [$block findNet $name]
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [llength [$net getGuides]] == 0} {
+      lappend unguided $name
+    }
+  }
+  if {[llength $unguided] > 0} {
+    utl::error FLW 167 "round $round: [llength $unguided] nets to route have no guide: [join [lrange $unguided 0 9]]"
+  }
   utl::info FLW 162 "round $round: [dict size $reroute] nets to route"
   destroy_wires [dict keys $reroute]
+  set edge_nets [gcell_edge_nets]
+  utl::info FLW 165 "round $round: [llength $edge_nets] nets end a wire on a gcell line inside their own pin, routed again"
+  destroy_wires $edge_nets
 
   set drc_report $reports/eco1_drc_$round.rpt
   set route_log  $reports/eco1_route_$round.log
-  if {[catch {tee -file $route_log [list detailed_route -output_drc $drc_report -droute_end_iter 10 -verbose 1]} message]} {
+  for {set attempt 1} {1} {incr attempt} {
+    if {![catch {tee -file $route_log [list detailed_route -output_drc $drc_report -droute_end_iter 10 -verbose 1]} message]} {
+      break
+    }
     set blocked [blocked_nets $route_log]
-    if {[llength $blocked] == 0} {
+    if {[llength $blocked] == 0 || $attempt == 3} {
       error $message
     }
     utl::warn FLW 163 "detailed route stopped, routing [llength $blocked] more nets: [join $blocked]"
     destroy_wires $blocked
-    detailed_route -output_drc $drc_report -droute_end_iter 10 -verbose 1
+  }
+
+  # every net to route has a wire again
+  set unrouted {}
+  foreach name [dict keys $reroute] {
+    set net [$block findNet $name]
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+      lappend unrouted $name
+    }
+  }
+  if {[llength $unrouted] > 0} {
+    utl::error FLW 166 "round $round: [llength $unrouted] nets have no wire after the route: [join [lrange $unrouted 0 9]]"
   }
 }
 
@@ -279,19 +414,16 @@ proc eco_round {round} {
 # The first round repairs on wire estimates from the cells' places. Each
 # later round repairs on the extracted route, and one more follows while
 # a slack in either mode is negative at SS or FF.
-set state_report $reports/eco1_state.rpt
-close [open $state_report w]
+set ::state_report $reports/eco1_state.rpt
+close [open $::state_report w]
 
-load_mode func
-estimate_parasitics -placement
-report_state $state_report "Before round 1, placement estimates"
 eco_round 1
 write_db $::env(ECO1_DIR)/6_eco_round1.odb
 
 set round 1
 while {1} {
   read_extraction $::env(ECO1_DIR)/6_eco_round$round.odb $::env(ECO1_DIR)/6_eco_round$round.spef
-  report_state $state_report "After round $round, extracted"
+  report_state $::state_report "After round $round, extracted"
   set worst 1.0
   foreach mode {func shift} {
     load_mode $mode

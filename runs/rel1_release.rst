@@ -55,7 +55,10 @@ committed views are this run's byte for byte), the view checks (LEF with
 889 ports and two supply pins; each model within its bound of flat timing
 at SS, TT and FF), the sign-off run, the own target checks (utilization,
 SLVT share, hold buffers, clock tree with the 16 offsets, clock slew in
-both modes) and the scan flush of all ten chains. Its sign-off run ended
+both modes) and the scan flush of all ten chains. The clock-slew check
+passed only because the SDC sets no clock-path transition limit, so it
+measured nothing; it has since been dropped (record "Run eco1: Registered
+Ring Outputs as a Functional ECO", section 5). Its sign-off run ended
 
 ::
 

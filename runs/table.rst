@@ -29,6 +29,7 @@ r09a   45eb638   clock tree  -16.9       -0.045      +4.2       --        --    
 r09    45eb638   routed      +3.9        0           -2.2       0         0      7,303 final
 r09e   ffce7fb   ECO         +4.7        0           +0.5       0         0      7,315 final
 rel1   80aad61   release     +4.7        0           +0.5       0         0      7,315 final
+eco1   (text)    ECO         +3.8        0           +0.7       0         0      7,326 final
 =====  ========  ==========  ==========  ==========  =========  ========  =====  ===================
 
 WNS and TNS are those of ``clk_core`` at placement up to r05; r05's global-route
@@ -70,3 +71,10 @@ Run rel1 is release 1.0: ``make signoff`` from a clean checkout of commit
 80aad61 with an empty build folder, then ``signoff run --release`` on its
 build (record "Run rel1: Release 1.0 from a Clean Checkout"). Both ended SIGNOFF PASS, and its final
 database is byte for byte that of run r09e.
+
+Run eco1 is the first ECO of release 1.1 on run rel1's build (record "Run
+eco1: Registered Ring Outputs as a Functional ECO"), with the ECO scripts
+of the commit that adds the record, less the changes to the cone and route
+steps that the record gives. Its figures are those of its sign-off run (SIGNOFF FAIL): setup at
+SS and hold at FF in the func mode, and the router's markers; the routing
+and LVS checks found 22 open nets that the router had left unrouted.

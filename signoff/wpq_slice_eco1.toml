@@ -175,6 +175,89 @@ committed = "views/wpq_slice_eco1/wpq_slice.pins.*"
 built     = "build/eco1/views/wpq_slice.pins.*"
 
 # ----------------------------------------------------------------------------
+# Goals of the ECO
+# ----------------------------------------------------------------------------
+
+# Setup and hold at every corner in both modes no worse than release 1.0's
+# sign-off figures (run rel1).
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min    = 0.004656
+
+[[goal]]
+figure = "setup_slack_func_TT_ns"
+min    = 0.08136
+
+[[goal]]
+figure = "setup_slack_func_FF_ns"
+min    = 0.11386
+
+[[goal]]
+figure = "setup_slack_shift_SS_ns"
+min    = 0.252294
+
+[[goal]]
+figure = "setup_slack_shift_TT_ns"
+min    = 0.473979
+
+[[goal]]
+figure = "setup_slack_shift_FF_ns"
+min    = 0.59474
+
+[[goal]]
+figure = "hold_slack_func_SS_ns"
+min    = 0.002939
+
+[[goal]]
+figure = "hold_slack_func_TT_ns"
+min    = 0.004702
+
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min    = 0.00049
+
+[[goal]]
+figure = "hold_slack_shift_SS_ns"
+min    = 0.002939
+
+[[goal]]
+figure = "hold_slack_shift_TT_ns"
+min    = 0.004702
+
+[[goal]]
+figure = "hold_slack_shift_FF_ns"
+min    = 0.00049
+
+# Cells that the ECO adds, removes and moves. The cone step copies 166
+# cells (the nine registers and 157 gates of the new netlist's cones) and
+# adds two clock buffers. The repairs may add a repeater per 100 um on the
+# nine data nets that run 250 um to the south edge (27) and about five hold
+# buffers on each of the nine new scan and data inputs (45), hence 240 at
+# most. The sweep removes the 96 cells of release 1.0's output logic that
+# the copied cones leave without a load, and no release 1.0 cell is moved
+# or resized.
+[[goal]]
+figure = "cells_added"
+min    = 168
+max    = 240
+
+[[goal]]
+figure = "cells_removed"
+min    = 96
+max    = 96
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+
+# ----------------------------------------------------------------------------
 # Frozen start: release 1.0's final database
 # ----------------------------------------------------------------------------
 
@@ -185,12 +268,25 @@ built     = "build/eco1/views/wpq_slice.pins.*"
 start  = "build/wpq_slice/final.odb"
 keep   = ["pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
-  "FILLER_*",
   "eco1_*",
   "u_ring_node.ring_out_valid_reg",
   "u_ring_node.ring_out_data*_reg",
+  # release 1.0's ring output logic, left without a load and swept
+  "wire10633", "place6105", "wire10605", "wire10602", "wire10599", "wire10601", "wire10593",
+  "wire10592", "wire10595", "place6298", "wire10626", "place6207", "place6096", "place6057",
+  "place6098", "place5987", "place5989", "place5928", "wire10638", "place6106", "place6208",
+  "place6097", "place6058", "place6099", "wire10596", "place5990", "wire10598", "place6299",
+  "_73893_", "_47650_", "_47638_", "_47626_", "_47611_", "place5988", "_48193_", "place5929",
+  "_77083_", "_73892_", "_47647_", "_47649_", "_47635_", "_47637_", "_47622_", "_47625_",
+  "_47588_", "_47607_", "_47610_", "_48271_", "_48181_", "_48192_", "_77040_", "_77082_",
+  "_73890_", "_73891_", "_47646_", "_47648_", "_47634_", "_47636_", "_47621_", "_47624_",
+  "_47587_", "_48268_", "_48270_", "_48179_", "_48191_", "_77034_", "_77039_", "_73889_",
+  "_47645_", "_47633_", "_47620_", "_47623_", "_47586_", "_48267_", "_48269_", "_48190_",
+  "_77033_", "_77038_", "_73888_", "_48266_", "_48189_", "_48178_", "_48180_", "_48177_",
+  "_77035_", "_77036_", "_77037_", "_47576_", "_47582_", "_47584_", "_47606_", "_47574_",
+  "_47579_", "_47581_", "_47605_", "_47604_",
 ]
-reason = """fillers are removed before the new cells are placed and put back after the route; eco1_* are the cells copied from the resynthesized ring output cones, their clock branch and the repair buffers of the ECO; the nine ring output registers are new, with their clock pins on the ring tree"""
+reason = """eco1_* are the cells copied from the resynthesized ring output cones, their clock branch and the repair buffers of the ECO; the nine ring output registers are new, with their clock pins on the ring tree; the 96 cells of release 1.0's ring output logic that the cone step left without a load are swept (reports/eco1_cones.rpt of the ECO)"""
 
 # ----------------------------------------------------------------------------
 # IR drop sources

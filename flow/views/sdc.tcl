@@ -41,11 +41,16 @@ set descriptions {
   func  "routed block's functional constraints as delivered"
   shift "routed block's scan shift constraints as delivered"
 }
+# A patched copy is named by the file that it was made from.
+set source_name constraints/[file tail $committed]
+if {$constraints ne "constraints"} {
+  set source_name "$source_name with eco/patches"
+}
 set header [join [list \
   "# [file tail $committed]   [dict get $descriptions $mode]" \
   "# ============================================================================" \
   "" \
-  "# Written by flow/views/sdc.tcl from $committed and the final" \
+  "# Written by flow/views/sdc.tcl from $source_name and the final" \
   "# database. Port budgets count from the register clock pin named for each" \
   "# clock, the one nearest the mean clock arrival at SS and FF."] \n]
 

@@ -12,6 +12,55 @@ port. It is implemented flat on ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C), with
 
 ## Status
 
+### Release 1.1 (not signed off)
+
+Release 1.1 registers the ring outputs `ring_out_valid` and
+`ring_out_data[7:0]`, so a slice has no path from a ring input to a ring
+output and forwards a frame two `clk_ring` cycles after it arrives
+(specification 7.1; integration notes 7). It is a functional ECO on release
+1.0's final database: release 1.0's RTL, bench, scripts and constraints
+stay as they are, the RTL and bench changes are the patches in
+`eco/patches`, and the ECO stages in `eco/` copy the ring output cones of
+the resynthesized copy into the database, sweep the old output logic,
+extend scan chain 9 to 89 flops, repair, place and route the new cells
+and fill. Its sign-off level is `wpq_slice_eco1`
+(`signoff/wpq_slice_eco1.toml`, with the locked
+`signoff/wpq_slice_eco1.limits.toml`), and its small views are committed
+under `views/wpq_slice_eco1/`, beside release 1.0's under `views/`.
+
+The first ECO run (run eco1, record `runs/eco1_ring_output.rst`, on run
+rel1's build, with the scripts of this commit but for two later changes to
+the cone and route steps given in its record) reached GDS and views. Its
+sign-off run ended
+`SIGNOFF FAIL wpq_slice_eco1: 27 passed; failed: routing, lvs, parasitics,
+goals, record`, each listed in `signoff/pending`:
+
+- 22 new nets were left unrouted (routing, lvs, parasitics): nets between
+  ECO cells that legalization did not move got no global-route guide, and
+  the detailed router skipped them without a message. The route stage now
+  makes such nets again inside the router's incremental window and stops
+  on a net without a guide or a wire; the ECO has not been run again
+  with it.
+- Setup +3.8 ps at SS and hold +2.6 ps at SS and +4.6 ps at TT, against
+  release 1.0's +4.7, +2.9 and +4.7 ps, on release 1.0 paths whose nets the
+  ECO route rerouted (583 nets, 76 of them only because a wire ends on a
+  gcell line inside its own pin). Hold at FF is +0.7 ps (release 1.0:
+  +0.5 ps).
+- No `runs/signoff.csv` rows yet for the ECO level.
+
+Passed on run eco1: equivalence of the ECO netlist with the resynthesized
+patched RTL, rtl, gatesim, bench (17 of 17), coverage (99.7% of lines,
+98.8% of branches), mutants (100%, control 95%), crossings, the frozen
+table (pins, pin order, outline, placement and clock tree of release 1.0
+kept; 199 cells added, 96 removed, none moved or resized), slack in every
+mode and corner, electrical, clocks, DRC, IR (1.69%), faults (3 of 3) and
+rebuilt (8 of 8). The abstract is byte for byte release 1.0's, no timing
+model has an arc from a ring input to a ring output (own check, seen to
+fail on release 1.0's models), and the scan flush passes all ten chains
+on the ECO netlist with chain 9 at 89 flops. `make signoff` from a clean
+checkout of both levels, and the ECO level's `--release` and `--record`
+runs, have not been run.
+
 ### Release 1.0
 
 Release 1.0 is signed off, from commit 80aad61 (run rel1; record
@@ -135,11 +184,27 @@ review or a failing test.
   start-gap cycle against the formula (`make unit-benches`, in CI), the
   pipeline model level with the RTL, test inputs in `tests/cases`.
 - The own checks (utilization, SLVT share, hold-buffer area, clock tree and
-  offsets, clock slew, scan flush, floorplan, four-state run, views), each
-  seen to fail once on a bad input.
+  offsets, scan flush, floorplan, four-state run, views), each seen to fail
+  once on a bad input. The own clock-slew check was dropped: neither
+  level's SDC sets a clock-path transition limit, so it measured nothing,
+  and release 1.0's tree reaches 110.4 ps at SS on spine buffer inputs,
+  over the 60 ps that a limit at sign-off's clock-pin bar would set (run
+  eco1 record, section 5). Sign-off's clock-pin slew passes (33.5 ps at
+  TT against 60 ps).
 
 ### Open
 
+- Release 1.1: the 22 unrouted ECO nets and the five slack goals of run
+  eco1 (above), then `make signoff` from a clean checkout, and the ECO
+  level's `--release` and `--record` runs.
+- The own utilization check of the ECO level reads release 1.0's placed
+  database, since the ECO keeps that placement; the ECO's final database
+  reads 55.47% against release 1.0's final 55.45%, and the 53% target is a
+  starting figure.
+- Two ring-node cases have no test: a frame that arrives while the node
+  sends its response, and a request for the node while it holds one
+  (specification 7.1 says both are dropped); the bench's ring controller
+  keeps one request on the ring at a time, so neither happens in a run.
 - Hold inside the block is met with little to spare (+0.5 ps at FF,
   +2.9 ps at SS, where the ECO stage's hold repair aims at 5 ps); the
   integration notes (6.1) leave those paths to the top's flat timing.
@@ -149,13 +214,15 @@ review or a failing test.
 ## Use
 
 The tools needed are those installed on the build machine: `signoff` (the
-project's sign-off command, configured in `signoff/wpq_slice.toml`), Yosys
-with read_slang, OpenROAD, Verilator, Icarus Verilog, KLayout and GNU make.
+project's sign-off command, configured in `signoff/wpq_slice.toml` for
+release 1.0 and `signoff/wpq_slice_eco1.toml` for release 1.1), Yosys
+with read_slang, OpenROAD, Verilator, Icarus Verilog, KLayout, GNU make and
+GNU patch.
 `make model` also needs Debian's `rumur`.
 
 | Command | What it does |
 |---|---|
-| `make test` | the test command: sign-off's lock, design, bench, coverage and mutants; the four-state run; the unit benches; the flow through placement; the early sign-off run; the floorplan check; the scan flush on the placed netlist |
+| `make test` | the test command: sign-off's lock, design, bench, coverage and mutants of both levels; the four-state run; the unit benches; the flow through placement; the early sign-off runs of both levels; the floorplan check; the scan flush on the placed netlist |
 | `make synth` | synthesis to `build/synth/wpq_slice.synth.v` |
 | `make place` | floorplan, power grid, placement with the scan-flop swap |
 | `make grt` | global route at placement, with the congestion map and bank-channel count |
@@ -166,7 +233,12 @@ with read_slang, OpenROAD, Verilator, Icarus Verilog, KLayout and GNU make.
 | `make gds` | stream-out with KLayout to `build/wpq_slice/final.gds` |
 | `make views` | the hand-off views into `build/views`, the small ones copied to `views/` |
 | `make check-views` | the views read back, and the models held to flat timing |
-| `make signoff` | everything from the committed files, then the views and their checks, the full `signoff run`, the own target checks and the scan flush (outside CI) |
+| `make signoff` | everything from the committed files, release 1.0 and then the ECO of release 1.1, the views of both and their checks, the full `signoff run` of both levels, the own target checks and the scan flush of both (outside CI) |
+| `make eco1-src` | the patched copy of the RTL, bench and constraints in `build/eco1/src` |
+| `make eco1-synth` | synthesis of the patched copy to `build/eco1/synth/wpq_slice.synth.v` |
+| `make eco1-gds` | the ECO stages on release 1.0's final database, to `build/wpq_slice_eco1/final.gds` |
+| `make eco1-views`, `make eco1-check-views` | release 1.1's views into `build/eco1/views`, the small ones copied to `views/wpq_slice_eco1/`, and their checks with the ring-arc check and the pins against release 1.0's |
+| `make eco1-targets`, `make eco1-scan-flush` | the own target checks and the scan flush on the ECO database |
 | `make targets` | the own target checks on the final database |
 | `make scan-flush` | the scan shift through all ten chains on the final netlist |
 | `make check-faults` | each own check run on a bad input, where it must fail |
