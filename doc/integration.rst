@@ -475,7 +475,9 @@ eco1-views`` from the ECO's final database into ``build/eco1/views`` and
 checked by ``make eco1-check-views``, which adds two checks: the abstract's
 outline and pins against release 1.0's, and no timing arc from a ring
 input to a ring output in any model. The sizes and checksums of the views
-of run eco1 are given in the following table.
+of run eco1 are given in the following table. Run eco1 is not signed off
+(22 of its nets were left unrouted), so these views are not yet release
+1.1's.
 
 ==========================  ============  ==================================================================
 File                        Size (bytes)  SHA-256

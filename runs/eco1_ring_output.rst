@@ -191,7 +191,12 @@ site and back, or taking a pin off and putting it back, gave no guide in a
 trial on the stitched database. The route step now makes every net of a
 new cell that has no guide again inside the window, and stops when a net
 to route has no guide (``FLW-0167``) or no wire after the route
-(``FLW-0166``). The ECO has not been routed again with that change.
+(``FLW-0166``). A first trial of the change stopped on the parasitic
+estimates of the nets that it had made (EST-0104), so the first round's
+estimates are now made after them. A second trial, on this run's stitched
+database, passed the guide check: the global router took 242 nets, 22 more
+than before, and every net to route had a guide. It was stopped before its
+detailed route, so the fixed ECO has not been routed or signed off.
 
 The figures of the ECO level against release 1.0 are given in the
 following table, both from sign-off runs.

@@ -29,8 +29,8 @@ and fill. Its sign-off level is `wpq_slice_eco1`
 under `views/wpq_slice_eco1/`, beside release 1.0's under `views/`.
 
 The first ECO run (run eco1, record `runs/eco1_ring_output.rst`, on run
-rel1's build, with the scripts of this commit but for two later changes to
-the cone and route steps given in its record) reached GDS and views. Its
+rel1's build, with the ECO scripts of commit cbf67bb less the changes to the
+cone and route steps that its record gives) reached GDS and views. Its
 sign-off run ended
 `SIGNOFF FAIL wpq_slice_eco1: 27 passed; failed: routing, lvs, parasitics,
 goals, record`, each listed in `signoff/pending`:
@@ -39,8 +39,10 @@ goals, record`, each listed in `signoff/pending`:
   ECO cells that legalization did not move got no global-route guide, and
   the detailed router skipped them without a message. The route stage now
   makes such nets again inside the router's incremental window and stops
-  on a net without a guide or a wire; the ECO has not been run again
-  with it.
+  on a net without a guide or a wire. A trial of it on run eco1's stitched
+  database gave every net to route a guide (the global router took 242
+  nets, 220 before) and was stopped before its detailed route, so the
+  fixed ECO has not been routed or signed off.
 - Setup +3.8 ps at SS and hold +2.6 ps at SS and +4.6 ps at TT, against
   release 1.0's +4.7, +2.9 and +4.7 ps, on release 1.0 paths whose nets the
   ECO route rerouted (583 nets, 76 of them only because a wire ends on a
