@@ -377,7 +377,7 @@ proc eco_round {round} {
   utl::info FLW 162 "round $round: [dict size $reroute] nets to route"
   destroy_wires [dict keys $reroute]
   set edge_nets [gcell_edge_nets]
-  utl::info FLW 165 "round $round: [llength $edge_nets] nets end a wire on a gcell line inside their own pin, routed again"
+  utl::info FLW 165 "round $round: [llength $edge_nets] nets end a wire on a gcell line inside their own pin, routed again: [join $edge_nets]"
   destroy_wires $edge_nets
 
   set drc_report $reports/eco1_drc_$round.rpt
