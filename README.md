@@ -55,8 +55,8 @@ patched RTL, rtl, gatesim, bench (17 of 17), coverage (99.7% of lines,
 98.8% of branches), mutants (100%, control 95%), crossings, the frozen
 table (pins, pin order, outline, placement and clock tree of release 1.0
 kept; 199 cells added, 96 removed, none moved or resized), slack in every
-mode and corner, electrical, clocks, DRC, IR (1.69%), faults (3 of 3) and
-rebuilt (8 of 8). The abstract is byte for byte release 1.0's, no timing
+mode and corner (with the 22 unrouted nets unannotated), electrical,
+clocks, DRC, IR (1.69%), faults (3 of 3) and rebuilt (8 of 8). The abstract is byte for byte release 1.0's, no timing
 model has an arc from a ring input to a ring output (own check, seen to
 fail on release 1.0's models), and the scan flush passes all ten chains
 on the ECO netlist with chain 9 at 89 flops. `make signoff` from a clean
