@@ -99,7 +99,7 @@ Release 1.0 is signed off, from commit 80aad61 (run rel1; record
 
 The figures below are the release run's (rel1, commit 80aad61). The test
 command (`.ci/run`), which now also runs the ECO level's checks, passed on
-a clean clone of commit cbf67bb at twelve threads (23 minutes, with an
+a clean clone of commit b7da2ad at twelve threads (26 minutes, with an
 empty `HOME`: `ci: 6 passed, 0 failed`); the commits after it change
 documents only.
 
