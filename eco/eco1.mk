@@ -59,12 +59,13 @@ define eco1_stage
 	exit $$status
 endef
 
-.PHONY: eco1-start eco1-cones eco1-stitch eco1-route eco1-final eco1-gds
+.PHONY: eco1-start eco1-cones eco1-stitch eco1-route eco1-swap eco1-final eco1-gds
 
 eco1-start:  $(ECO1_DIR)/1_start.odb
 eco1-cones:  $(ECO1_DIR)/2_cones.odb
 eco1-stitch: $(ECO1_DIR)/3_stitch.odb
-eco1-route:  $(ECO1_DIR)/6_eco.odb
+eco1-route:  $(ECO1_DIR)/6_route.odb
+eco1-swap:   $(ECO1_DIR)/6_eco.odb
 eco1-final:  $(ECO1_DIR)/final.odb
 eco1-gds:    $(ECO1_DIR)/final.gds
 
@@ -85,10 +86,20 @@ $(ECO1_DIR)/3_stitch.sha: $(ECO1_DIR)/2_cones.odb FORCE
 $(ECO1_DIR)/3_stitch.odb: $(ECO1_DIR)/3_stitch.sha
 	$(call eco1_stage,eco/stitch.tcl)
 
-$(ECO1_DIR)/6_eco.sha: $(ECO1_DIR)/3_stitch.odb eco1-src FORCE
+# route.tcl writes the routed database under the name that release 1.0's
+# final stage reads, 6_eco.odb; it is kept as 6_route.odb, and the swap
+# stage makes 6_eco.odb from it.
+$(ECO1_DIR)/6_route.sha: $(ECO1_DIR)/3_stitch.odb eco1-src FORCE
 	$(call stamp,flow/platform.tcl flow/modes.tcl flow/constraints.tcl eco/route.tcl $(ECO1_SRC)/constraints/wpq_slice_func.sdc $(ECO1_SRC)/constraints/wpq_slice_shift.sdc $(ECO1_DIR)/3_stitch.odb)
-$(ECO1_DIR)/6_eco.odb: $(ECO1_DIR)/6_eco.sha
+$(ECO1_DIR)/6_route.odb: $(ECO1_DIR)/6_route.sha
 	$(call eco1_stage,eco/route.tcl)
+	mv $(ECO1_DIR)/6_eco.odb $@
+
+# Threshold swaps of two release 1.0 cells, which keep every cell and wire
+$(ECO1_DIR)/6_eco.sha: $(ECO1_DIR)/6_route.odb FORCE
+	$(call stamp,flow/platform.tcl eco/swap.tcl $(ECO1_DIR)/6_route.odb)
+$(ECO1_DIR)/6_eco.odb: $(ECO1_DIR)/6_eco.sha
+	$(call eco1_stage,eco/swap.tcl)
 
 # Fill, final database, netlist and parasitics, and the GDS, by release
 # 1.0's own final stage and stream-out

@@ -234,8 +234,9 @@ min    = 0.00049
 # nine data nets that run 250 um to the south edge (27) and about five hold
 # buffers on each of the nine new scan and data inputs (45), hence 240 at
 # most. The sweep removes the 96 cells of release 1.0's output logic that
-# the copied cones leave without a load, and no release 1.0 cell is moved
-# or resized.
+# the copied cones leave without a load, and no release 1.0 cell is moved.
+# The swap stage gives two release 1.0 cells another threshold flavour of
+# the same footprint (eco/swap.tcl), and no other cell is resized.
 [[goal]]
 figure = "cells_added"
 min    = 168
@@ -252,7 +253,8 @@ max    = 0
 
 [[goal]]
 figure = "cells_resized"
-max    = 0
+min    = 2
+max    = 2
 
 [[goal]]
 figure = "nets_rerouted"
