@@ -95,7 +95,7 @@ $(ECO1_DIR)/6_route.odb: $(ECO1_DIR)/6_route.sha
 	$(call eco1_stage,eco/route.tcl)
 	mv $(ECO1_DIR)/6_eco.odb $@
 
-# Threshold swaps of two release 1.0 cells, which keep every cell and wire
+# Threshold swaps of three release 1.0 cells, which keep every cell and wire
 $(ECO1_DIR)/6_eco.sha: $(ECO1_DIR)/6_route.odb FORCE
 	$(call stamp,flow/platform.tcl eco/swap.tcl $(ECO1_DIR)/6_route.odb)
 $(ECO1_DIR)/6_eco.odb: $(ECO1_DIR)/6_eco.sha

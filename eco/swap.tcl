@@ -5,10 +5,12 @@
 # The ECO's route moves clk_core arrivals by fractions of a picosecond
 # (record of run eco3, section 4). That moved the register that the input
 # budgets count from, and with it the input budgets, by 0.8 ps at SS, and
-# moved one register-to-register hold path by 0.03 ps. Two release 1.0
+# moved register-to-register hold paths by 0.03 ps. Three release 1.0
 # paths thus came out worse than in release 1.0's sign-off. Each is mended
 # here by swapping one cell of the path to another threshold flavour of the
-# same footprint, so that no cell moves and no wire changes. The swaps
+# same footprint, so that no cell moves and no wire changes. The third path
+# has no cell between its registers, so its launching flop is swapped, which
+# changes that clock pin's load by -0.015 fF at TT. The swaps
 # were chosen from one-corner timing sessions on run eco3's final database
 # with the sign-off parasitics (record of run eco4, section 2).
 
@@ -19,12 +21,15 @@ set block   [ord::get_db_block]
 set db      [ord::get_db]
 set reports $::env(ECO1_DIR)/reports
 
-# instance, its master in the routed database, the new master, the path
+# instance, its master in the routed database, the new master, the path;
+# the database keeps a bus bit's brackets escaped in an instance name
 set swaps {
   input230  BUFx2_ASAP7_75t_R  BUFx2_ASAP7_75t_L
     "setup at SS, host_data[281] to u_ingress.p_data[281]: +3.9 ps on run eco3, +26.9 ps with the swap"
   _50390_   INVx1_ASAP7_75t_L  INVx1_ASAP7_75t_R
-    "hold at SS and TT, u_ingress.p_data[188] to u_ingress.l_data[188]: +2.908 ps at SS on run eco3, +6.735 ps with the swap"
+    "hold at SS, u_ingress.p_data[188] to u_ingress.l_data[188]: +2.908 ps on run eco3, +6.735 ps with the swap"
+  u_ingress.p_data\\\[272\\\]_reg  SDFHx1_ASAP7_75t_L  SDFHx1_ASAP7_75t_R
+    "hold at TT, u_ingress.p_data[272] to the scan input of u_ingress.l_data[264], a wire without a cell: +4.674 ps on run eco3"
 }
 
 # The signal pins of a master, by name and direction

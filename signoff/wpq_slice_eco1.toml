@@ -235,8 +235,8 @@ min    = 0.00049
 # buffers on each of the nine new scan and data inputs (45), hence 240 at
 # most. The sweep removes the 96 cells of release 1.0's output logic that
 # the copied cones leave without a load, and no release 1.0 cell is moved.
-# The swap stage gives two release 1.0 cells another threshold flavour of
-# the same footprint (eco/swap.tcl), and no other cell is resized.
+# The swap stage gives three release 1.0 cells another threshold flavour
+# of the same footprint (eco/swap.tcl), and no other cell is resized.
 [[goal]]
 figure = "cells_added"
 min    = 168
@@ -253,8 +253,8 @@ max    = 0
 
 [[goal]]
 figure = "cells_resized"
-min    = 2
-max    = 2
+min    = 3
+max    = 3
 
 [[goal]]
 figure = "nets_rerouted"
