@@ -32,13 +32,21 @@ set swaps {
     "hold at TT, u_ingress.p_data[272] to the scan input of u_ingress.l_data[264], a wire without a cell: +4.674 ps on run eco3"
 }
 
-# The signal pins of a master, by name and direction
+# The signal pins of a master, by name and direction, with their shapes,
+# so that a swapped cell's wires still land on its pins
 proc signal_pins {master} {
   set pins {}
   foreach mterm [$master getMTerms] {
-    if {[$mterm getSigType] ni {POWER GROUND}} {
-      lappend pins [list [$mterm getName] [$mterm getIoType]]
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
     }
+    set shapes {}
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    lappend pins [list [$mterm getName] [$mterm getIoType] [lsort $shapes]]
   }
   return [lsort $pins]
 }
@@ -63,7 +71,7 @@ foreach {name from to path} $swaps {
   }
   if {[$target getWidth] != [$master getWidth] || [$target getHeight] != [$master getHeight]
       || [signal_pins $target] ne [signal_pins $master]} {
-    utl::error FLW 184 "swap: $to has not the footprint and pins of $from"
+    utl::error FLW 184 "swap: $to has not the footprint, pins and pin shapes of $from"
   }
   set location [$inst getLocation]
   set orient   [$inst getOrient]

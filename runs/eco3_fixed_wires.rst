@@ -205,7 +205,10 @@ data nets the ECO left as they were:
   way.
 * Hold at SS and TT in both modes, 0.03 ps under release 1.0's, on
   ``u_ingress.p_data[188]`` to ``l_data[188]``, from the same clock
-  arrival changes.
+  arrival changes. (Correction, from run eco4's sessions: at TT the worst
+  hold path is ``u_ingress.p_data[272]`` to the scan input of
+  ``u_ingress.l_data[264]``; record "Run eco4: Threshold Swaps on the
+  Paths that the ECO Route Moved", section 2.)
 
 Every mode and corner meets timing, and hold at FF, the smallest hold
 figure, is better than release 1.0's. The shift mode's slack equals
