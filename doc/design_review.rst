@@ -366,12 +366,17 @@ each case that held is listed below.
        neither placed nor routed before fill and GDS.
      - medium
      - Repair in both modes at SS and FF before the incremental placement
-       and route. Each later repair is placed and routed again.
+       and route. Each later repair is placed and routed again, or, as
+       the swap stage's threshold swaps after the route, keeps every
+       place, pin shape and wire (checked by the stage).
      - sign-off ``routing``, ``lvs`` and ``slack`` on the ECO database;
        goals on every slack figure no worse than release 1.0's. Run eco3:
        no hold repair was needed after the route; routing, LVS and
-       parasitics pass every item; five slack goals are missed by at most
-       0.76 ps on release 1.0 paths (open)
+       parasitics pass every item; five slack goals were missed by at
+       most 0.76 ps on release 1.0 paths. Run eco4: three threshold swaps
+       after the route; its sign-off run passes the goals (24 of 24) and
+       every slack item (record "Run eco4: Threshold Swaps on the Paths
+       that the ECO Route Moved")
    * - E4
      - Release 1.0 dropped ``ring_out_valid`` at once through the
        synchronizer's asynchronous clear. The registered valid clears only

@@ -98,7 +98,62 @@ reference by about 1 ps either way no longer reaches the goal.
 3 Sign-off of Run eco4
 ======================
 
-(to follow)
+The swap stage took 29 s; ``make eco1-views`` wrote models whose
+``host_data[281]`` arcs moved by about 21 ps and whose constraint arcs of
+18 other ``host_data`` inputs moved by hundredths of a picosecond (their
+capture registers share a leaf net with the swapped flop), and ``make
+eco1-check-views`` passed (pins as release 1.0's, each model within its
+bound of flat timing at SS, TT and FF, no arc from a ring input to a ring
+output). The sign-off run of the ECO level, at four jobs with
+``--record``, beside the detailed route of the clean-checkout run of
+release 1.1 on the same machine, ended:
+
+::
+
+    signoff run signoff/wpq_slice_eco1.toml --record -j 4 --out build/signoff_eco1
+    SIGNOFF FAIL wpq_slice_eco1 (not signed off): 30 passed; failed:
+    routing; not applicable: antenna, levels, record
+
+The routing check's own detailed route of one tile was killed for memory
+(``openroad exited with -9``; the kernel's log names it, at 9.4 GB) while
+the other run's router held 32 GB of the machine's 47 GB; its other five
+items passed. The run is therefore not a sign-off of run eco4, and the
+routing check is run again in the release run. Every other check passed,
+the goals among them (24 of 24), and the run wrote the ECO level's rows
+of ``runs/signoff.csv``. Its slack figures equal those of the sessions of
+section 2 to the femtosecond.
+
+==========================  ==============  ==============  ==============
+Figure                      Release 1.0     Run eco3        Run eco4
+==========================  ==============  ==============  ==============
+setup, func, SS             +4.656 ps       +3.898 ps       +9.890 ps
+setup, func, TT             +81.36 ps       +82.17 ps       +82.17 ps
+setup, func, FF             +113.86 ps      +115.78 ps      +115.78 ps
+setup, shift, SS            +252.294 ps     +252.294 ps     +252.294 ps
+setup, shift, TT            +473.979 ps     +473.979 ps     +473.979 ps
+setup, shift, FF            +594.74 ps      +594.74 ps      +594.74 ps
+hold, SS (both modes)       +2.939 ps       +2.908 ps       +3.265 ps
+hold, TT (both modes)       +4.702 ps       +4.674 ps       +5.150 ps
+hold, FF (both modes)       +0.490 ps       +0.674 ps       +0.674 ps
+placed cells                53,302          53,405          53,405
+cell area                   7,314.9 um2     7,326.0 um2     7,326.0 um2
+cells added, removed        --              199, 96         199, 96
+cells moved, resized        --              0, 0            0, 3
+nets rerouted (sign-off)    --              457             457
+wire length                 741,314 um      742,790 um      742,790 um
+power                       97.2 mW         96.9 mW         96.9 mW
+IR drop (worst rail)        1.69%           1.69%           1.69%
+DRC markers judged          0               0               0
+==========================  ==============  ==============  ==============
+
+The ECO's cells, its sweep and its route are run eco3's (record of runs
+eco2 and eco3, sections 3 and 4): 199 cells added (166 copied from the
+resynthesized cones, two clock buffers, 31 slew repeaters), the 96 cells
+of release 1.0's ring output logic removed, no release 1.0 cell moved,
+and 457 nets rerouted by sign-off's count (162 release 1.0 nets changed
+by a DEF comparison, 145 of them connected to the ECO). The swaps change
+no place and no wire, so the layout pictures of run eco3 (record of runs
+eco2 and eco3, section 4) show run eco4's floorplan and ring strip.
 
 4 The Swap Stage on a Bad Input
 ===============================
@@ -124,4 +179,12 @@ byte for byte equal to run eco4's ``6_eco.odb``.
 5 Open
 ======
 
-(to follow)
+* The routing check on run eco4's database, which was killed for memory
+  (section 3).
+* ``make signoff`` from a clean checkout of both levels, and the ECO
+  level's ``--release`` run.
+* The input budgets' reference register is still picked anew on every
+  database; after the swaps the input path on ``host_data[281]`` keeps
+  +26.9 ps at SS and the worst setup is a register-to-register path, so a
+  move of the budgets by about 1 ps no longer reaches a goal, but a later
+  ECO can move hold by hundredths of a picosecond again, as this one did.

@@ -14,3 +14,18 @@ wpq_slice,setup_slack_ns,0.004656
 wpq_slice,synth_cells,45321
 wpq_slice,timed_endpoints,37799
 wpq_slice,wire_length_um,741314
+wpq_slice_eco1,bench_drain_gbps,10.651
+wpq_slice_eco1,cell_area_um2,7326.04
+wpq_slice_eco1,core_area_um2,43957.8
+wpq_slice_eco1,die_area_um2,45826.8
+wpq_slice_eco1,die_aspect,1.49985
+wpq_slice_eco1,excepted_endpoints,740
+wpq_slice_eco1,exceptions,27
+wpq_slice_eco1,hold_slack_ns,0.000674
+wpq_slice_eco1,max_delays_ns,1
+wpq_slice_eco1,period_ns,1
+wpq_slice_eco1,power_mw,96.9322
+wpq_slice_eco1,setup_slack_ns,0.00989
+wpq_slice_eco1,synth_cells,45486
+wpq_slice_eco1,timed_endpoints,37836
+wpq_slice_eco1,wire_length_um,742790

@@ -32,6 +32,7 @@ rel1   80aad61   release     +4.7        0           +0.5       0         0     
 eco1   (text)    ECO         +3.8        0           +0.7       0         0      7,326 final
 eco2   (text)    ECO         +4.7        0           +0.7       0         3      7,326 final
 eco3   (text)    ECO         +3.9        0           +0.7       0         0      7,326 final
+eco4   a695998   ECO         +9.9        0           +0.7       0         0      7,326 final
 =====  ========  ==========  ==========  ==========  =========  ========  =====  ===================
 
 WNS and TNS are those of ``clk_core`` at placement up to r05; r05's global-route
@@ -89,3 +90,11 @@ extracted state and the router's markers (three M2 shorts); it was not
 signed off. Run eco3 uses the scripts of the commit that adds the record,
 and its figures are those of its sign-off run (SIGNOFF FAIL on the five
 slack goals and the record; setup at SS and hold at FF in the func mode).
+
+Run eco4 is run eco3's routed database with the swap stage of commit
+a695998 (three release 1.0 cells swapped to another threshold flavour of
+the same footprint), then the final stage and the stream-out (record "Run
+eco4: Threshold Swaps on the Paths that the ECO Route Moved"). Its
+figures are those of its sign-off run (SIGNOFF FAIL on the routing check
+alone, whose tile route was killed for memory beside another run; goals
+24 of 24).

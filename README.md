@@ -22,55 +22,67 @@ output and forwards a frame two `clk_ring` cycles after it arrives
 stay as they are, the RTL and bench changes are the patches in
 `eco/patches`, and the ECO stages in `eco/` copy the ring output cones of
 the resynthesized copy into the database, sweep the old output logic,
-extend scan chain 9 to 89 flops, repair, place and route the new cells
-and fill. Its sign-off level is `wpq_slice_eco1`
+extend scan chain 9 to 89 flops, repair, place and route the new cells,
+swap three release 1.0 cells to another threshold flavour of the same
+footprint, and fill. Its sign-off level is `wpq_slice_eco1`
 (`signoff/wpq_slice_eco1.toml`, with the locked
 `signoff/wpq_slice_eco1.limits.toml`), and its small views are committed
 under `views/wpq_slice_eco1/`, beside release 1.0's under `views/`.
 
-The ECO was run three times on run rel1's build at twelve threads. Run
+For the integrator, release 1.1 changes only the ring: `ring_out_valid`
+and `ring_out_data` are flop outputs on `clk_ring` (clock to output 335.5
+to 384.5 ps at SS), a node forwards two cycles after arrival instead of
+in the same cycle, the models have no arc from a ring input to a ring
+output, and scan chain 9 has 89 flops (an odd length, so the flushed
+pattern comes out inverted). Pins, pin order, outline and abstract are
+release 1.0's; the models' `host_data[281]` arcs moved by about 21 ps
+with the swap of its input buffer (integration notes 7).
+
+Not yet run to the end: `make signoff` from a clean checkout of both
+levels (under way), and the ECO level's `--release` run. The figures
+below are those of run eco4's sign-off run, from the ECO scripts of
+commit a695998 on run eco3's route.
+
+The ECO was run four times on run rel1's build at twelve threads. Run
 eco1 (record `runs/eco1_ring_output.rst`) left 22 new nets unrouted and
 missed five slack goals: its detailed route changed 153 release 1.0 nets
-that the ECO had not asked for, 55 of them clock nets, which moved the
-register that the port budgets count from and cost 0.9 ps of setup on
-`host_data[281]`. The route step now makes every net of a new cell
-without a guide again inside the router's incremental window, and writes
-every other routed net as FIXED for the detailed route and as ROUTED
-after it, each rewrite checked against the wire's opcode stream; a
-release 1.0 net with a wire on M1 to M3 over a new cell is left free
-(runs eco2 and eco3, record `runs/eco3_fixed_wires.rst`). Run eco3 is the
-candidate for release 1.1, from the ECO scripts of commit f192bd9:
+that the ECO had not asked for, 55 of them clock nets. The route step now
+makes every net of a new cell without a guide again inside the router's
+incremental window, and writes every other routed net as FIXED for the
+detailed route and as ROUTED after it; a release 1.0 net with a wire on M1
+to M3 over a new cell is left free (runs eco2 and eco3, record
+`runs/eco3_fixed_wires.rst`). Run eco3 routed with no router marker but
+still missed five slack goals by at most 0.76 ps: the ECO's wiring moved
+`clk_core` arrivals by fractions of a picosecond, which moved the
+register that the input budgets count from (setup at SS on
+`host_data[281]`, +3.898 ps against +4.656 ps) and moved hold by 0.03 ps
+at SS and TT. Run eco4 (record `runs/eco4_swaps.rst`) adds a stage after
+the route, `eco/swap.tcl`, which swaps the input buffer of
+`host_data[281]` from RVT to LVT, the one cell between
+`u_ingress.p_data[188]` and `l_data[188]` from LVT to RVT, and the flop
+`u_ingress.p_data[272]`, whose output wire alone feeds the scan input of
+`l_data[264]`, from LVT to RVT; the swaps move no cell and change no
+wire. They were chosen in one-corner timing sessions with sign-off's
+libraries, parasitics and constraints helper.
 
-- Sign-off run of the ECO level on run eco3: `SIGNOFF FAIL wpq_slice_eco1
-  (not signed off): 27 passed; failed: routing, lvs, parasitics; open:
-  goals, record`. Routing, LVS and parasitics passed every item (no open
-  net, no router marker) and failed only on their pending rows from run
-  eco1, which are now removed.
-- Five slack goals missed, each in `signoff/pending`: setup at SS +3.898
-  ps against release 1.0's +4.656 ps, and hold at SS +2.908 ps and at TT
-  +4.674 ps in both modes against +2.939 and +4.702 ps. All are on release
-  1.0 paths whose cells and data nets the ECO left as they were. The input
-  budgets count from the register that the constraints pick nearest the
-  mean `clk_core` arrival, and the ECO's wiring moved `clk_core` arrivals
-  by fractions of a picosecond, enough to move that pick to a register
-  whose clock comes 0.8 ps later at SS. Hold at FF is +0.674 ps (release
-  1.0: +0.490 ps); every mode and corner meets timing.
-- Passed on run eco3: lock, rebuilt (8 of 8), equivalence of the ECO
-  netlist with the resynthesized patched RTL, rtl, gatesim, bench (17 of
-  17), coverage (99.7% of lines, 98.8% of branches), mutants (100%,
-  control 95%), crossings, the frozen table (199 cells added, 96 removed,
-  none moved or resized; 457 nets rerouted by sign-off's count, 162
-  release 1.0 nets changed by a DEF comparison), slack, electrical,
-  clocks, DRC, IR (1.69%), power (96.9 mW) and faults (3 of 3). The
-  views' checks passed (abstract byte for byte release 1.0's, models
-  within the margins of flat timing, no ring through arc), as did the own
-  target checks and the scan flush of all ten chains (chain 9 at 89
-  flops) on the ECO database.
-- Not yet run: `make signoff` from a clean checkout of both levels, and
-  the ECO level's `--release` and `--record` runs; no `runs/signoff.csv`
-  rows for the ECO level.
+- Sign-off run of the ECO level on run eco4 (with `--record`): `SIGNOFF
+  FAIL wpq_slice_eco1 (not signed off): 30 passed; failed: routing; not
+  applicable: antenna, levels, record`. The routing check's own detailed
+  route of one tile was killed for memory (exit -9) while the release
+  run's detailed route ran beside it on the 47 GB machine; it is run again
+  in the release run. Every other check passed: the goals (24 of 24: every
+  slack figure at or above release 1.0's, 199 cells added, 96 removed, 3
+  resized, none moved), slack, frozen, equivalence with the resynthesized
+  patched RTL, LVS, DRC, bench (17 of 17), coverage (99.7% of lines, 98.8%
+  of branches), mutants (100%, control 95%), IR (1.69%), power (96.9 mW)
+  and faults. The run wrote the ECO level's rows of `runs/signoff.csv`.
+- Slack of run eco4 against release 1.0's (sign-off figures): setup at
+  SS +9.890 ps (+4.656), at TT +82.17 ps (+81.36), at FF +115.78 ps
+  (+113.86); hold at SS +3.265 ps (+2.939), at TT +5.150 ps (+4.702), at
+  FF +0.674 ps (+0.490), equal in both modes; shift-mode setup equal to
+  release 1.0's.
 
-![floorplan of run eco3's final database without routing, fill or power: macros, logic columns, the channel between the bank columns, signal pins on the edges, the ECO's cells highlighted](runs/eco3_floorplan.png)
+![floorplan of run eco3's final database without routing, fill or power: macros, logic columns, the channel between the bank columns, signal pins on the edges, the ECO's cells highlighted; run eco4 and release 1.1 have the same places and wires](runs/eco3_floorplan.png)
 
 ### Release 1.0
 
@@ -206,9 +218,9 @@ review or a failing test.
 
 ### Open
 
-- Release 1.1: the five slack goals of run eco3 (above, at most 0.76 ps
-  under release 1.0's), then `make signoff` from a clean checkout, and the
-  ECO level's `--release` and `--record` runs.
+- Release 1.1: the routing check of the ECO level on run eco4 (killed for
+  memory beside another run), `make signoff` from a clean checkout of both
+  levels, and the ECO level's `--release` run.
 - The own utilization check of the ECO level reads release 1.0's placed
   database, since the ECO keeps that placement; the ECO's final database
   reads 55.47% against release 1.0's final 55.45%, and the 53% target is a
