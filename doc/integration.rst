@@ -429,7 +429,15 @@ for every round trip. ``ring_out_valid`` is low from the first ``clk_ring``
 edge after ``rst_ring_n`` falls. Everything else that the integrator sees
 is release 1.0's: the outline, the pins and their order (the abstract is
 byte for byte release 1.0's), the port budgets, the resets, the power grid
-and the other clocks.
+and the other clocks. The ECO also swapped three release 1.0 cells to
+another threshold flavour of the same footprint, to keep setup and hold
+at or above release 1.0's: the input buffer of ``host_data[281]``, whose
+hold constraint in the models rose and whose setup constraint fell by about
+the same amounts (15.5 to 21.9 ps at SS, 9.6 to 12.5 ps at TT, 5.2 to 6.7 ps
+at FF; at FF the hold constraint is now 92.7 ps rising and 95.5 ps
+falling), and two cells inside the block. The second of these is a flop whose clock pin
+loads its leaf net slightly less, so the constraints of 18 other
+``host_data`` inputs in the models moved by hundredths of a picosecond.
 
 Release 1.1 was made as an ECO on release 1.0's final database. The
 RTL, bench and constraint changes are the patches in ``eco/patches``, and
@@ -444,7 +452,8 @@ The nine flops are clocked from a branch of their own at the end of the
 ``clk_ring`` trunk, so that they are clocked near the ring's mean arrival,
 from which the port budgets count. The ring outputs leave at the
 following delays after the ``clk_ring`` pin, read by the flat timing check
-of the views on the final layout of run eco3, over the nine outputs: the
+of the views on the final layouts of runs eco3 and eco4 (equal to the
+hundredth of a picosecond), over the nine outputs: the
 early figures are those of the hold analysis, the late ones those of the
 setup analysis.
 

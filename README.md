@@ -35,8 +35,9 @@ to 384.5 ps at SS), a node forwards two cycles after arrival instead of
 in the same cycle, the models have no arc from a ring input to a ring
 output, and scan chain 9 has 89 flops (an odd length, so the flushed
 pattern comes out inverted). Pins, pin order, outline and abstract are
-release 1.0's; the models' `host_data[281]` arcs moved by about 21 ps
-with the swap of its input buffer (integration notes 7).
+release 1.0's; with the swap of its input buffer, the models'
+`host_data[281]` hold constraint rose and its setup constraint fell by up
+to 21.9 ps at SS and 6.7 ps at FF (integration notes 7.1).
 
 Not yet run to the end: `make signoff` from a clean checkout of both
 levels (under way), and the ECO level's `--release` run. The figures
@@ -260,7 +261,7 @@ GNU patch.
 | `make signoff` | everything from the committed files, release 1.0 and then the ECO of release 1.1, the views of both and their checks, the full `signoff run` of both levels, the own target checks and the scan flush of both (outside CI) |
 | `make eco1-src` | the patched copy of the RTL, bench and constraints in `build/eco1/src` |
 | `make eco1-synth` | synthesis of the patched copy to `build/eco1/synth/wpq_slice.synth.v` |
-| `make eco1-gds` | the ECO stages on release 1.0's final database, to `build/wpq_slice_eco1/final.gds` |
+| `make eco1-gds` | the ECO stages on release 1.0's final database (start, cones, stitch, route, swap, final), to `build/wpq_slice_eco1/final.gds` |
 | `make eco1-views`, `make eco1-check-views` | release 1.1's views into `build/eco1/views`, the small ones copied to `views/wpq_slice_eco1/`, and their checks with the ring-arc check and the pins against release 1.0's |
 | `make eco1-targets`, `make eco1-scan-flush` | the own target checks and the scan flush on the ECO database |
 | `make eco1-pictures` | the floorplan picture and the ring-strip picture of the ECO's final database, into its reports |
