@@ -485,21 +485,22 @@ The views of release 1.1 are those of section 6, written by ``make
 eco1-views`` from the ECO's final database into ``build/eco1/views`` and
 checked by ``make eco1-check-views``, which adds two checks: the abstract's
 outline and pins against release 1.0's, and no timing arc from a ring
-input to a ring output in any model. The sizes and checksums of the views
-of run eco3 are given in the following table. Run eco3 is not signed off
-(five slack goals are missed by at most 0.76 ps; see the README), so these
-views are not yet release 1.1's.
+input to a ring output in any model. The sizes and checksums of release
+1.1's views, written by run rel2 (``make signoff`` on a clean checkout),
+are given in the following table. Its final database is byte for byte run
+eco4's; the small views equal the committed ones, and the GDS and SPEF
+carry the date of the run that wrote them.
 
 ==========================  ============  ==================================================================
 File                        Size (bytes)  SHA-256
 ==========================  ============  ==================================================================
-``wpq_slice.gds``            118,626,960  392cf10a15b3ef7e0355f162c8e8bed2434f5ac5673e52750dde583c2e3b523d
-``wpq_slice.v``               29,762,419  694bfefb4e21f49a437ca56e2bc5ee8ba42c9de4d685341b8f109081abcff207
-``wpq_slice.spef``           113,732,337  a953011336a8e5836ce96aaa2aa2cf326b055f2b495129ac3bf8d4af8f581791
+``wpq_slice.gds``            118,650,176  5e6fdba1c52a56fe1e50c58f290113ce3a2b8805e3e21199cc7e1380fe78ebd2
+``wpq_slice.v``               29,762,419  9eb002f7cd6611d70f967282f21be1a582546159a782db7934a8bde39e0fa550
+``wpq_slice.spef``           113,732,337  6b5e79ac37a3c4614af329bf1d19f5ec5e696283dfadb576d1d41f8b86635363
 ``wpq_slice.lef``                146,856  26b52c574d782888c6b67019a7d1f714d6e6de7886dbcbc53e780f428694a761
-``wpq_slice_SS.lib``             612,314  ed1b68627d199649ae577bfc98468dd9afb5667220109c1e28097446b3f0d1e1
-``wpq_slice_TT.lib``             612,146  60e4f65a8c58f8bce4e944e047444404cf4d6538916d959d4daf47f577d3f201
-``wpq_slice_FF.lib``             611,539  6d27895614ad679187374ced8c1480a075e1c448a8ab870127e3b60f3a1e5c98
+``wpq_slice_SS.lib``             612,314  45d35b8597424bced75fadfd611e9b981f8f7d6778eefe410094153b2ebe9118
+``wpq_slice_TT.lib``             612,146  e8c07a1dbcf93421cb1a97e9c19059f147c8e4910b3ad15ee5dd5e9be9d5f867
+``wpq_slice_FF.lib``             611,538  d1f7cff3a01c20904d088ef7bb480b4bf143a58868786b4da9412d507cfe6a45
 ``wpq_slice_func.sdc``             8,410  177962d982c78eae97c603719aeb6e210d569986528b84388abeb520e74f8cb3
 ``wpq_slice_shift.sdc``            7,820  e5c587c2ed832fcc3746ef2f670dfb549395cad47a72ed8cdc9e94b4fc3d7685
 ``wpq_slice.pins.csv``            56,306  6c37686dae99db1b50cbd93754458b88d65eae82cf3d223eca05f5196bfaa08e

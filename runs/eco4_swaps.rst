@@ -179,10 +179,10 @@ byte for byte equal to run eco4's ``6_eco.odb``.
 5 Open
 ======
 
-* The routing check on run eco4's database, which was killed for memory
-  (section 3).
-* ``make signoff`` from a clean checkout of both levels, and the ECO
-  level's ``--release`` run.
+* Nothing of section 3 is left open: the routing check passed on run
+  eco4's build in the ECO level's release run (``SIGNOFF PASS
+  wpq_slice_eco1: 32 passed``) and on the byte-identical database of run
+  rel2 (record "Run rel2: Release 1.1 from a Clean Checkout").
 * The input budgets' reference register is still picked anew on every
   database; after the swaps the input path on ``host_data[281]`` keeps
   +26.9 ps at SS and the worst setup is a register-to-register path, so a

@@ -33,6 +33,7 @@ eco1   (text)    ECO         +3.8        0           +0.7       0         0     
 eco2   (text)    ECO         +4.7        0           +0.7       0         3      7,326 final
 eco3   (text)    ECO         +3.9        0           +0.7       0         0      7,326 final
 eco4   a695998   ECO         +9.9        0           +0.7       0         0      7,326 final
+rel2   a90869d   release     +9.9        0           +0.7       0         0      7,326 final
 =====  ========  ==========  ==========  ==========  =========  ========  =====  ===================
 
 WNS and TNS are those of ``clk_core`` at placement up to r05; r05's global-route
@@ -98,3 +99,10 @@ eco4: Threshold Swaps on the Paths that the ECO Route Moved"). Its
 figures are those of its sign-off run (SIGNOFF FAIL on the routing check
 alone, whose tile route was killed for memory beside another run; goals
 24 of 24).
+
+Run rel2 is release 1.1: ``make signoff`` from a clean checkout (release
+1.0, the ECO with the scripts of commit b0c7d2f, both levels' views,
+sign-off runs, own checks and scan flushes), then ``signoff run --release``
+of the ECO level on its build (record "Run rel2: Release 1.1 from a Clean
+Checkout"). Its ECO databases are byte for byte run eco4's, and its
+release 1.0 databases run rel1's.

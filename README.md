@@ -12,7 +12,7 @@ port. It is implemented flat on ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C), with
 
 ## Status
 
-### Release 1.1 (not signed off)
+### Release 1.1
 
 Release 1.1 registers the ring outputs `ring_out_valid` and
 `ring_out_data[7:0]`, so a slice has no path from a ring input to a ring
@@ -39,10 +39,47 @@ release 1.0's; with the swap of its input buffer, the models'
 `host_data[281]` hold constraint rose and its setup constraint fell by up
 to 21.9 ps at SS and 6.7 ps at FF (integration notes 7.1).
 
-Not yet run to the end: `make signoff` from a clean checkout of both
-levels (under way), and the ECO level's `--release` run. The figures
-below are those of run eco4's sign-off run, from the ECO scripts of
-commit a695998 on run eco3's route.
+Release 1.1 is signed off, from commit a90869d (run rel2; record
+`runs/rel2_release.rst`).
+
+- `make signoff` on a clean checkout, with `build/` linked to an empty
+  folder and an empty `HOME`, at twelve threads: release 1.0, then the
+  ECO, the views of both levels and their checks, the sign-off run of
+  each level, the own target checks and the scan flush of both; every
+  part passed (exit 0). Its sign-off runs: `SIGNOFF PASS wpq_slice: 30
+  passed; not applicable: lock, frozen, antenna, levels` and `SIGNOFF PASS
+  wpq_slice_eco1: 31 passed; not applicable: lock, antenna, levels`, the
+  ECO level's record check comparing its figures with `runs/signoff.csv`
+  (17 of 17). The clone's release 1.0 databases are byte for byte run
+  rel1's, its ECO databases byte for byte run eco4's, and the views that
+  it copied into the checkout equal the committed ones.
+- `signoff run signoff/wpq_slice_eco1.toml --release` on the clean
+  checkout's build: `SIGNOFF PASS wpq_slice_eco1: 31 passed; not
+  applicable: lock, antenna, levels`, with `release` true and no check
+  left out. On run eco4's build in the working checkout, whose ECO database is byte
+  for byte run rel2's: `SIGNOFF PASS wpq_slice_eco1: 32 passed; not
+  applicable: antenna, levels` (lock included).
+- `--record`: the ECO level's rows of `runs/signoff.csv` come from run
+  eco4's sign-off run with `--record` (whose routing check was killed for
+  memory beside another run, and passed in both later runs).
+- Own checks on the ECO database (run rel2): utilization 53.95% on
+  release 1.0's placement, SLVT 1.99% of 53,405 cells, hold buffers 4.97%
+  of the standard-cell area, `clk_core` insertion 326.5 ps at SS, skew
+  45.7 ps at SS and 36.5 ps at FF, 16 offsets within their targets; scan
+  flush of all ten chains, chain 9 at 89 flops.
+- Slack against release 1.0's (sign-off figures): setup at SS +9.890 ps
+  (+4.656), at TT +82.17 ps (+81.36), at FF +115.78 ps (+113.86); hold at
+  SS +3.265 ps (+2.939), at TT +5.150 ps (+4.702), at FF +0.674 ps
+  (+0.490), equal in both modes; shift-mode setup equal to release 1.0's.
+  199 cells added, 96 removed, 3 resized, none moved; 457 nets rerouted by
+  sign-off's count. Power 96.9 mW, IR drop 1.69%, no DRC marker judged.
+- Open items of the release, none of which fails a limit: hold inside
+  the block is met with little to spare (+0.7 ps at FF, +3.3 ps at SS);
+  the control mutant `GAP_COUNT` bit 19 survives in the full slice (95%
+  of control mutants caught); two ring-node cases have no test (see Open
+  below); the input budgets' reference register is picked anew on every
+  database, so a later ECO can move port budgets by about 1 ps and hold
+  by hundredths of a picosecond, as this one did before its swaps.
 
 The ECO was run four times on run rel1's build at twelve threads. Run
 eco1 (record `runs/eco1_ring_output.rst`) left 22 new nets unrouted and
@@ -66,22 +103,10 @@ the route, `eco/swap.tcl`, which swaps the input buffer of
 wire. They were chosen in one-corner timing sessions with sign-off's
 libraries, parasitics and constraints helper.
 
-- Sign-off run of the ECO level on run eco4 (with `--record`): `SIGNOFF
-  FAIL wpq_slice_eco1 (not signed off): 30 passed; failed: routing; not
-  applicable: antenna, levels, record`. The routing check's own detailed
-  route of one tile was killed for memory (exit -9) while the release
-  run's detailed route ran beside it on the 47 GB machine; it is run again
-  in the release run. Every other check passed: the goals (24 of 24: every
-  slack figure at or above release 1.0's, 199 cells added, 96 removed, 3
-  resized, none moved), slack, frozen, equivalence with the resynthesized
-  patched RTL, LVS, DRC, bench (17 of 17), coverage (99.7% of lines, 98.8%
-  of branches), mutants (100%, control 95%), IR (1.69%), power (96.9 mW)
-  and faults. The run wrote the ECO level's rows of `runs/signoff.csv`.
-- Slack of run eco4 against release 1.0's (sign-off figures): setup at
-  SS +9.890 ps (+4.656), at TT +82.17 ps (+81.36), at FF +115.78 ps
-  (+113.86); hold at SS +3.265 ps (+2.939), at TT +5.150 ps (+4.702), at
-  FF +0.674 ps (+0.490), equal in both modes; shift-mode setup equal to
-  release 1.0's.
+Run eco4's own sign-off run, with `--record`, ended `SIGNOFF FAIL` on the
+routing check alone, whose tile route was killed for memory while run
+rel2's detailed route ran beside it; every other check passed, the goals
+among them (24 of 24).
 
 ![floorplan of run eco3's final database without routing, fill or power: macros, logic columns, the channel between the bank columns, signal pins on the edges, the ECO's cells highlighted; run eco4 and release 1.1 have the same places and wires](runs/eco3_floorplan.png)
 
@@ -121,7 +146,7 @@ Release 1.0 is signed off, from commit 80aad61 (run rel1; record
 
 The figures below are the release run's (rel1, commit 80aad61). The test
 command (`.ci/run`), which also runs the ECO level's checks, passed on a
-clean clone of commit f192bd9 at twelve threads (28 minutes, with an
+clean clone of commit 3e28e83 at twelve threads (31 minutes, with an
 empty `HOME`: `ci: 6 passed, 0 failed`); the commits after it change
 documents only.
 
@@ -166,6 +191,10 @@ review or a failing test.
 
 ### Closed
 
+- Release 1.1: `make signoff` from a clean checkout with `build/` empty,
+  both levels SIGNOFF PASS, and the ECO level's `signoff run --release`
+  SIGNOFF PASS (run rel2); every slack figure at or above release 1.0's
+  after the swap stage (run eco4).
 - Release 1.0: `make signoff` from a clean checkout with `build/` empty
   and `signoff run --release` on its build, both SIGNOFF PASS (run rel1).
 - The outline with the ratio on the die, and the banks spaced so that no
@@ -219,9 +248,6 @@ review or a failing test.
 
 ### Open
 
-- Release 1.1: the routing check of the ECO level on run eco4 (killed for
-  memory beside another run), `make signoff` from a clean checkout of both
-  levels, and the ECO level's `--release` run.
 - The own utilization check of the ECO level reads release 1.0's placed
   database, since the ECO keeps that placement; the ECO's final database
   reads 55.47% against release 1.0's final 55.45%, and the 53% target is a
@@ -230,9 +256,15 @@ review or a failing test.
   sends its response, and a request for the node while it holds one
   (specification 7.1 says both are dropped); the bench's ring controller
   keeps one request on the ring at a time, so neither happens in a run.
-- Hold inside the block is met with little to spare (+0.5 ps at FF,
-  +2.9 ps at SS, where the ECO stage's hold repair aims at 5 ps); the
-  integration notes (6.1) leave those paths to the top's flat timing.
+- Hold inside the block is met with little to spare (release 1.0: +0.5
+  ps at FF, +2.9 ps at SS; release 1.1: +0.7 ps at FF, +3.3 ps at SS,
+  where the ECO stage's hold repair aims at 5 ps); the integration notes
+  (6.1) leave those paths to the top's flat timing.
+- The input budgets' reference register is picked anew on every database
+  (nearest the mean `clk_core` arrival), so a change of clock arrivals by
+  fractions of a picosecond can move every input budget by about 1 ps;
+  release 1.1 keeps +26.9 ps on the input path that release 1.0 closed
+  at +4.7 ps, and its worst setup is a register-to-register path.
 - Mutant survivor `GAP_COUNT` bit 19: its carry needs about 18 hours of
   bench time in the full slice; the `event_count` unit bench reaches it.
 
