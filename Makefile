@@ -17,8 +17,14 @@ NETLIST ?= $(SYNTH_NETLIST)
 
 export THREADS DESIGN_DIR NETLIST SDC_FILES SHIFT_SDC
 
+# A grade's own flow steps (grade/f1100.mk), empty for the base flow
+FLOW_HOOKS ?=
+HOOK_INPUTS := $(if $(FLOW_HOOKS),$(sort $(wildcard $(FLOW_HOOKS)/*.tcl)))
+export FLOW_HOOKS
+
 include flow/views.mk
 include eco/eco1.mk
+include grade/f1100.mk
 
 PYTHON_EXE ?= python3
 
@@ -66,7 +72,7 @@ endef
 
 FLOORPLAN_INPUTS := flow/platform.tcl flow/floorplan.tcl flow/pins.tcl $(NETLIST)
 PDN_INPUTS       := flow/platform.tcl flow/pdn.tcl $(DESIGN_DIR)/1_floorplan.odb
-PLACE_INPUTS     := flow/platform.tcl flow/place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl $(SDC_FILES) $(DESIGN_DIR)/2_pdn.odb
+PLACE_INPUTS     := flow/platform.tcl flow/place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl $(HOOK_INPUTS) $(SDC_FILES) $(DESIGN_DIR)/2_pdn.odb
 GRT_INPUTS       := flow/platform.tcl flow/grt.tcl $(SDC_FILES) $(DESIGN_DIR)/3_place.odb
 CTS_INPUTS       := flow/platform.tcl flow/constraints.tcl flow/cts.tcl flow/clock_trunk.tcl $(SDC_FILES) $(DESIGN_DIR)/3_place.odb
 GLOBAL_INPUTS    := flow/platform.tcl flow/constraints.tcl flow/modes.tcl flow/hold_trim.tcl flow/global_route.tcl flow/clock_report.tcl $(SDC_FILES) $(SHIFT_SDC) $(DESIGN_DIR)/5_cts.odb

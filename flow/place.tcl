@@ -54,6 +54,13 @@ global_placement \
   -pad_left  1 \
   -pad_right 1
 
+# A grade's flow may add steps here, on the global placement: the 1.1 GHz
+# grade places its output registers and their port buffers beside their
+# pins. FLOW_HOOKS names the folder of such steps; the base flow sets none.
+if {[info exists ::env(FLOW_HOOKS)] && [file exists $::env(FLOW_HOOKS)/after_global_placement.tcl]} {
+  source $::env(FLOW_HOOKS)/after_global_placement.tcl
+}
+
 # ----------------------------------------------------------------------------
 # Scan chains
 # ----------------------------------------------------------------------------

@@ -3,6 +3,7 @@
 # ============================================================================
 
 ENTRIES       ?= 40
+SYNTH_PERIOD  ?= 1000
 SYNTH_THREADS ?= 4
 SYNTH_DIR     ?= build/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/wpq_slice.synth.v
@@ -10,7 +11,7 @@ SYNTH_RTL     ?= $(shell python3 -c 'import json; print(" ".join(json.load(open(
 
 # Content hash of everything that shapes the netlist
 SYNTH_INPUTS  := $(SYNTH_RTL) flow/synth.tcl flow/synth.mk
-SYNTH_HASH    := $(shell { echo '$(SYNTH_RTL) ENTRIES=$(ENTRIES)'; yosys -V; cat $(SYNTH_INPUTS); } | sha256sum | cut -c1-16)
+SYNTH_HASH    := $(shell { echo '$(SYNTH_RTL) ENTRIES=$(ENTRIES) SYNTH_PERIOD=$(SYNTH_PERIOD)'; yosys -V; cat $(SYNTH_INPUTS); } | sha256sum | cut -c1-16)
 
 .PHONY: synth synth-inputs
 
@@ -23,5 +24,5 @@ $(SYNTH_DIR)/inputs.sha: synth-inputs
 	@echo '$(SYNTH_HASH)' | cmp -s - $@ || echo '$(SYNTH_HASH)' > $@
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
-	ENTRIES=$(ENTRIES) SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_DIR=$(SYNTH_DIR) SYNTH_RTL='$(SYNTH_RTL)' \
+	ENTRIES=$(ENTRIES) SYNTH_PERIOD=$(SYNTH_PERIOD) SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_DIR=$(SYNTH_DIR) SYNTH_RTL='$(SYNTH_RTL)' \
 	  yosys -q -l $(SYNTH_DIR)/yosys.log -c flow/synth.tcl

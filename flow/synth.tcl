@@ -10,6 +10,8 @@ set entries  $::env(ENTRIES)
 set threads  $::env(SYNTH_THREADS)
 set rtl      $::env(SYNTH_RTL)
 set platform $::env(FLOW_HOME)/platforms/asap7
+# Clock period in ps that ABC maps against: clk_core's
+set period   $::env(SYNTH_PERIOD)
 
 # ----------------------------------------------------------------------------
 # Liberty at SS
@@ -87,7 +89,7 @@ puts $constraints "set_driving_cell BUFx2_ASAP7_75t_L"
 puts $constraints "set_load 3.898"
 close $constraints
 
-abc -D 1000 -constr $build/abc.constr {*}$lib_args {*}$dont_use_args \
+abc -D $period -constr $build/abc.constr {*}$lib_args {*}$dont_use_args \
     -script "+strash;dch;map -B 0.9 {D};topo;stime -c;buffer -c;upsize -c {D};dnsize -c {D}"
 
 setundef -zero
