@@ -75,9 +75,9 @@ PDN_INPUTS       := flow/platform.tcl flow/pdn.tcl $(DESIGN_DIR)/1_floorplan.odb
 PLACE_INPUTS     := flow/platform.tcl flow/place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl $(HOOK_INPUTS) $(SDC_FILES) $(DESIGN_DIR)/2_pdn.odb
 GRT_INPUTS       := flow/platform.tcl flow/grt.tcl $(SDC_FILES) $(DESIGN_DIR)/3_place.odb
 CTS_INPUTS       := flow/platform.tcl flow/constraints.tcl flow/cts.tcl flow/clock_trunk.tcl $(SDC_FILES) $(DESIGN_DIR)/3_place.odb
-GLOBAL_INPUTS    := flow/platform.tcl flow/constraints.tcl flow/modes.tcl flow/hold_trim.tcl flow/global_route.tcl flow/clock_report.tcl $(SDC_FILES) $(SHIFT_SDC) $(DESIGN_DIR)/5_cts.odb
+GLOBAL_INPUTS    := flow/platform.tcl flow/constraints.tcl flow/modes.tcl flow/hold_trim.tcl flow/global_route.tcl flow/clock_report.tcl $(HOOK_INPUTS) $(SDC_FILES) $(SHIFT_SDC) $(DESIGN_DIR)/5_cts.odb
 DETAIL_INPUTS    := flow/platform.tcl flow/detail_route.tcl $(DESIGN_DIR)/6_grt.odb
-ECO_INPUTS       := flow/platform.tcl flow/constraints.tcl flow/modes.tcl flow/hold_trim.tcl flow/eco.tcl flow/offset_trim.tcl scripts/check_targets/offsets.tcl $(SDC_FILES) $(SHIFT_SDC) $(DESIGN_DIR)/6_route.odb
+ECO_INPUTS       := flow/platform.tcl flow/constraints.tcl flow/modes.tcl flow/hold_trim.tcl flow/eco.tcl flow/offset_trim.tcl scripts/check_targets/offsets.tcl $(HOOK_INPUTS) $(SDC_FILES) $(SHIFT_SDC) $(DESIGN_DIR)/6_route.odb
 FINAL_INPUTS     := flow/platform.tcl flow/constraints.tcl flow/final.tcl $(SDC_FILES) $(DESIGN_DIR)/6_eco.odb
 GDS_INPUTS       := flow/gds.py $(DESIGN_DIR)/final.def
 

@@ -85,6 +85,10 @@ proc net_pins {} {
 read_extraction $::env(DESIGN_DIR)/6_route.odb $::env(DESIGN_DIR)/6_eco_before.spef
 load_mode func
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* SDF* ICG* *_ASAP7_75t_SL}
+# A grade may free more cells for repair: the 1.1 GHz grade frees SLVT.
+if {[info exists ::env(FLOW_HOOKS)] && [file exists $::env(FLOW_HOOKS)/repair_cells.tcl]} {
+  source $::env(FLOW_HOOKS)/repair_cells.tcl
+}
 
 set before_report $reports/eco_before.rpt
 close [open $before_report w]

@@ -10,6 +10,10 @@ set reports $::env(DESIGN_DIR)/reports
 source [file join [file dirname [info script]] constraints.tcl]
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* SDF* ICG* *_ASAP7_75t_SL}
 unset_dont_use [get_lib_cells {HB*_ASAP7_75t_R HB*_ASAP7_75t_L}]
+# A grade may free more cells for repair: the 1.1 GHz grade frees SLVT.
+if {[info exists ::env(FLOW_HOOKS)] && [file exists $::env(FLOW_HOOKS)/repair_cells.tcl]} {
+  source $::env(FLOW_HOOKS)/repair_cells.tcl
+}
 
 # ----------------------------------------------------------------------------
 # Global route

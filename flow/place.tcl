@@ -96,6 +96,11 @@ foreach master_name $tie_masters {
 # Detailed placement
 # ----------------------------------------------------------------------------
 
+# A grade's own steps ahead of legalization
+if {[info exists ::env(FLOW_HOOKS)] && [file exists $::env(FLOW_HOOKS)/before_detailed_placement.tcl]} {
+  source $::env(FLOW_HOOKS)/before_detailed_placement.tcl
+}
+
 # One site of padding each side while legalizing
 set_placement_padding -global -left 1 -right 1
 detailed_placement

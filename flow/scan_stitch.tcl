@@ -131,6 +131,13 @@ foreach {clock chains flops} $domains {
 # Chains
 # ----------------------------------------------------------------------------
 
+# A grade may end chains on flops of its choice (scan_tails, chain index to
+# flop), taken out of their bands here.
+set scan_tails [dict create]
+if {[info exists ::env(FLOW_HOOKS)] && [file exists $::env(FLOW_HOOKS)/scan_tails.tcl]} {
+  source $::env(FLOW_HOOKS)/scan_tails.tcl
+}
+
 set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set report        [open $::env(DESIGN_DIR)/reports/scan_chains.rpt w]
 set chain_index   0
@@ -152,6 +159,12 @@ foreach {clock chains flops} $domains {
     set first [expr {$band * $count / $chains}]
     set last  [expr {($band + 1) * $count / $chains - 1}]
     set chain [move_end_off_sync [walk_order [lrange $by_height $first $last] $stripe]]
+    foreach tail [dict values $scan_tails] {
+      set chain [lsearch -all -inline -not -exact $chain $tail]
+    }
+    if {[dict exists $scan_tails $chain_index]} {
+      lappend chain [dict get $scan_tails $chain_index]
+    }
 
     # Input buffer and first flop
     set in_port [$block findBTerm "scan_in\[$chain_index\]"]

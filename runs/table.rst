@@ -34,6 +34,7 @@ eco2   (text)    ECO         +4.7        0           +0.7       0         3     
 eco3   (text)    ECO         +3.9        0           +0.7       0         0      7,326 final
 eco4   a695998   ECO         +9.9        0           +0.7       0         0      7,326 final
 rel2   a90869d   release     +9.9        0           +0.7       0         0      7,326 final
+f01    (text)    global rte  +27.5       0           +10.0      0         --     53,444 cells
 =====  ========  ==========  ==========  ==========  =========  ========  =====  ===================
 
 WNS and TNS are those of ``clk_core`` at placement up to r05; r05's global-route
@@ -106,3 +107,9 @@ sign-off runs, own checks and scan flushes), then ``signoff run --release``
 of the ECO level on its build (record "Run rel2: Release 1.1 from a Clean
 Checkout"). Its ECO databases are byte for byte run eco4's, and its
 release 1.0 databases run rel1's.
+
+Run f01 is the first build of the 1.1 GHz grade, through the global route
+(record "Run f01: the 1.1 GHz Grade Trial at Placement"). Its figures are
+the global-route stage's own, with the clock tree built; setup at SS is
+against the grade's 909 ps, and the area column counts standard cells. The
+record gives the scripts that it ran.

@@ -4,11 +4,12 @@
 
 # ENDPOINTS_DB is a stage database of the grade; a database before the clock
 # tree is timed with ideal clocks, a later one with the tree propagated. The
-# report goes to ENDPOINTS_REPORT.
+# report goes to ENDPOINTS_REPORT. A routed database is timed with the
+# parasitics of ENDPOINTS_SPEF, an unrouted one with the placement estimate.
 read_db $::env(ENDPOINTS_DB)
 source [file join [file dirname [info script]] .. .. flow platform.tcl]
 
-set built [expr {[llength [get_cells -quiet -filter "ref_name =~ BUFx1*f_ASAP7*"]] > 0}]
+set built [expr {[file tail $::env(ENDPOINTS_DB)] ni {3_gplace.odb 3_place.odb}}]
 if {$built} {
   source [file join [file dirname [info script]] .. .. flow constraints.tcl]
 } else {
@@ -19,7 +20,7 @@ if {$built} {
   unset_case_analysis [get_ports scan_en]
   set_false_path -setup -to [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "name == SI"]
 }
-if {[llength [[ord::get_db_block] getWires]] > 0 || [info exists ::env(ENDPOINTS_SPEF)]} {
+if {[info exists ::env(ENDPOINTS_SPEF)]} {
   read_spef $::env(ENDPOINTS_SPEF)
 } else {
   estimate_parasitics -placement
@@ -185,4 +186,23 @@ foreach key [array names start_count] {
 }
 puts $report [format "host inputs %d, failing setup %d, carrying a hold buffer before their first register %d (hold records: %d files)" \
   [llength $host_ports] $host_failing $buffered [llength $records]]
+close $report
+
+# Threshold flavours of the standard cells, taps and fill left out
+set report [open $::env(ENDPOINTS_REPORT) a]
+array set flavour {L 0 R 0 SL 0}
+set standard 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP" || [$master getType] eq "CORE_SPACER" ||
+      [regexp {^(DECAP|FILLER)} [$master getName]]} {
+    continue
+  }
+  incr standard
+  if {[regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> vt]} {
+    incr flavour($vt)
+  }
+}
+puts $report [format "standard cells %d: LVT %.1f %%, RVT %.1f %%, SLVT %.1f %%" $standard \
+  [expr {100.0 * $flavour(L) / $standard}] [expr {100.0 * $flavour(R) / $standard}] [expr {100.0 * $flavour(SL) / $standard}]]
 close $report
