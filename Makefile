@@ -159,8 +159,13 @@ test:
 	$(MAKE) eco1-synth
 	signoff run $(SIGNOFF_ECO1) -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff_eco1_ci
 	signoff run $(SIGNOFF_ECO1) -j $(THREADS) --early $(ECO1_SYNTH) --out build/signoff_eco1_early
+	$(MAKE) f1100-synth
+	signoff run $(SIGNOFF_F1100) -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff_f1100_ci
+	signoff run $(SIGNOFF_F1100) -j $(THREADS) --early $(F1100_SYNTH) --out build/signoff_f1100_early
 	$(MAKE) fourstate
 	$(MAKE) unit-benches
+	$(MAKE) f1100-fourstate
+	$(MAKE) f1100-unit-benches
 	$(MAKE) place
 	signoff run $(SIGNOFF) -j $(THREADS) --early $(DESIGN_DIR)/3_place.odb --out build/signoff_early
 	$(MAKE) check-floorplan

@@ -397,3 +397,86 @@ each case that held is listed below.
        integration notes give the new length and polarity.
      - scan flush of all ten chains on the ECO netlist (passes on runs
        eco1 and eco3, chain 9 at 89 flops)
+
+5 Review of the 1.1 GHz Grade
+=============================
+
+The plan of the 1.1 GHz grade was read against the requirements in the same
+way. Its findings are numbered S1 to S6 of their own, apart from those of
+section 2, and are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Clocking the host port registers up to 60 ps late to close the host
+       inputs puts registers outside the places where offsets are allowed,
+       lands them near 360 ps of insertion, over the 350 ps limit, and
+       gains less than the inputs need.
+     - high
+     - The host port registers stay at the mean arrival. The only offsets
+       are the macros' scheduled ones, and the host inputs close in their
+       own path (S6).
+     - offset table and insertion check of the grade's final database
+       (``make f1100-targets``). Run f01: no register offset, ``clk_core``
+       at 301.7 to 348.4 ps at SS at the global route. The final check is
+       still to run.
+   * - S2
+     - With a 0 ps minimum on the host inputs in the shift mode, port
+       registers clocked late fail hold at FF on about 500 host inputs, and
+       the hold buffers cost setup at SS.
+     - high
+     - No late clock (S1), and the 60 ps minimum in both modes (S6).
+     - hold in the shift mode at FF on every host input in the grade's
+       sign-off run, still to run. Run f01: the shift-mode hold repair at
+       the global route inserted no cell.
+   * - S3
+     - The registered address fans out to the comparators of the one-cycle
+       tag loop, so a late clock on it would move the loop's launch on top
+       of the 88 ps that the grade takes from every path.
+     - high
+     - No late clock on a port register (S1), and a tag-loop offset only
+       if the loop still misses.
+     - setup at SS on the tag CAM's endpoints by start point at the first
+       placement (record "Run f01: the 1.1 GHz Grade Trial at Placement",
+       section 3): no tag CAM endpoint failed at placement, after the tree
+       or at the global route, so the loop takes no offset.
+   * - S4
+     - The remap address kept 4 ps at 1.0 GHz and misses at 909 ps; it is
+       mostly wire, which SLVT does not speed up, and the closure order
+       had no step for macro paths.
+     - medium
+     - Every miss into or out of a macro is retimed or re-offset. The
+       remap table's inputs come from flops beside it (grade patch
+       ``10_remap_address_register.patch``).
+     - setup at SS on every macro pin at the first placement (run f01,
+       section 4: +19.4 ps into the remap table after the tree, against
+       +106.5 ps for release 1.0) and in the grade's sign-off run, still
+       to run.
+   * - S5
+     - ``scan_out[7]`` keeps +22.3 ps at 650 ps on release 1.0 and misses
+       at 591 ps, and ``host_credit`` misses by about 4 ps.
+     - medium
+     - The scan outputs take 591 ps in the func mode. The credit register,
+       its inverter and its port buffer stand at the pin, and each core
+       chain ends on the flop nearest its scan-out pin.
+     - output setup in the grade's sign-off run, still to run. Run f01:
+       the scan outputs were the worst endpoints at placement (-131.6 ps),
+       and ``host_credit`` kept +97.3 ps.
+   * - S6
+     - Release 1.0's shift-mode budget holds the host inputs to 0 ps, and
+       542 of its 543 host inputs carry a hold buffer of 130 to 150 ps at
+       SS, so that at 909 ps they are a quarter of the failing endpoints.
+     - high
+     - The grade's limits hold the host inputs to 60 ps in the shift mode
+       too; releases 1.0 and 1.1 keep theirs.
+     - host-input hold-buffer count and worst host-input setup in the run
+       records. Run f01: 33 host inputs carry a hold buffer, all from the
+       functional mode's repair at FF, none from the shift mode, and no
+       host input failed setup.

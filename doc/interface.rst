@@ -288,3 +288,23 @@ every port                 shift   0           4 ns        4 ns
 
 Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output carries
 5 fF. The resets and ``scan_mode`` are asynchronous or static.
+
+6.1 The 1.1 GHz Grade
+---------------------
+
+In the 1.1 GHz grade ``clk_core`` runs at 0.909 ns. Its port budgets are
+given in the following table. The host budgets are those of the base
+grade, and the host inputs keep their 60 ps minimum in the shift mode. The
+scan pins of the eight ``clk_core`` chains take 65% of the period in the
+func mode.
+
+=========================  ======  ==========  ==========  =======================
+Ports                      Mode    Input min   Input max   Output max
+=========================  ======  ==========  ==========  =======================
+``host_*``                 func    60 ps       650 ps      650 ps
+``scan_in/out[7:0]``       func    0           591 ps      591 ps
+``media_*``                func    0           675 ps      675 ps
+``ring_*``                 func    0           4 ns        4 ns
+``host_*`` inputs          shift   60 ps       4 ns        4 ns
+every other port           shift   0           4 ns        4 ns
+=========================  ======  ==========  ==========  =======================

@@ -161,6 +161,29 @@ the registers' reset logic within the same cycle. The
 tester asserts a reset only with ``scan_en`` low, and the shift constraints
 hold the reset pins at 1.
 
+2.5 The 1.1 GHz Grade
+---------------------
+
+The slice is built in a second grade for controllers whose host front end
+runs ``clk_core`` at 1.1 GHz. It has the same function, pins, pin order,
+die and abstract, so either grade takes the same slot. Its clocks are given
+in the following table.
+
+=============  ===========  ============  ==================
+Clock          func period  shift period  Setup uncertainty
+=============  ===========  ============  ==================
+``clk_core``   0.909 ns     10 ns         27.3 ps
+``clk_media``  1.500 ns     10 ns         45 ps
+``clk_ring``   10.0 ns      10 ns         300 ps
+=============  ===========  ============  ==================
+
+Hold uncertainty stays 8 ps. The crossings between the clocks are bounded
+by 0.909 ns, the fastest period. The host budgets are wire across the DDR
+PHY and do not scale with the clock, so they are those of the base grade,
+and the host inputs keep their 60 ps minimum in the shift mode too, since
+the same wire carries them there. The grade's budgets are given in the
+interface description, section 6.
+
 3 Units and Pipeline
 ====================
 

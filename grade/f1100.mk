@@ -92,6 +92,20 @@ f1100-targets: f1100-final
 	exit $$status
 
 # ----------------------------------------------------------------------------
+# RTL runs of the grade's copy
+# ----------------------------------------------------------------------------
+
+.PHONY: f1100-fourstate f1100-unit-benches
+
+# The four-state run with the copy's files in place of the base RTL's
+f1100-fourstate: f1100-src
+	sh tests/fourstate.sh $(F1100_SRC)/rtl/*.sv
+
+f1100-unit-benches: f1100-src
+	UNIT_RTL=$(F1100_SRC)/rtl sh tests/unit_bench.sh remap_cycle build/tests/f1100_remap_cycle
+	UNIT_RTL=$(F1100_SRC)/rtl sh tests/unit_bench.sh event_count build/tests/f1100_event_count
+
+# ----------------------------------------------------------------------------
 # Placed-stage reports
 # ----------------------------------------------------------------------------
 

@@ -155,6 +155,15 @@ build   = "cp views/wpq_slice_SS.lib views/wpq_slice_TT.lib views/wpq_slice_FF.l
 command = "sh scripts/check_views/ring_arcs.sh views/wpq_slice_f1100"
 says    = "ring_out_valid: combinational arc from ring_in_valid"
 
+# The grade's abstract keeps release 1.1's outline and pins, and the check
+# must see a pin of release 1.1 moved.
+[[fault]]
+name    = "views_pin_off_release_1_1"
+build   = "sh tests/cases/views/move_reference_pin.sh"
+command = "VIEWS_DIR=build/f1100/views DESIGN_DIR=build/wpq_slice_f1100 REFERENCE_LEF=views/wpq_slice_eco1/wpq_slice.lef sh scripts/check_views/lef.sh"
+says    = "host_credit: shapes differ from views/wpq_slice_eco1/wpq_slice.lef"
+needs   = ["build/wpq_slice_f1100/final.v", "build/f1100/views/wpq_slice.lef", "build/f1100/views/wpq_slice.pins.csv"]
+
 # ----------------------------------------------------------------------------
 # Hand-off views of release 1.2
 # ----------------------------------------------------------------------------

@@ -6,7 +6,8 @@
 # Usage: sh tests/unit_bench.sh BENCH [WORK_DIR]
 #   remap_cycle   remap unit through a full start-gap cycle of 32,768 moves
 #   event_count   event counters of the register block past 2^20
-# The bench works in WORK_DIR, by default build/tests/BENCH.
+# The bench works in WORK_DIR, by default build/tests/BENCH, on the RTL in
+# UNIT_RTL, by default rtl.
 
 set -u
 
@@ -14,6 +15,7 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 bench=${1:-}
 work=${2:-build/tests/$bench}
+rtl=${UNIT_RTL:-rtl}
 threads=2
 
 fail() {
@@ -25,12 +27,12 @@ fail() {
 case $bench in
   remap_cycle)
     top=wpq_remap_cycle_tb
-    sources="models/fakeram7_2048x39.sv rtl/wpq_sram_2048x39.sv rtl/wpq_remap.sv"
+    sources="models/fakeram7_2048x39.sv $rtl/wpq_sram_2048x39.sv $rtl/wpq_remap.sv"
     verdict="REMAP CYCLE PASS"
     ;;
   event_count)
     top=wpq_event_count_tb
-    sources="rtl/wpq_sync.sv rtl/wpq_csr.sv"
+    sources="$rtl/wpq_sync.sv $rtl/wpq_csr.sv"
     verdict="EVENT COUNT PASS"
     ;;
   *)

@@ -12,6 +12,39 @@ port. It is implemented flat on ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C), with
 
 ## Status
 
+### Release 1.2, the 1.1 GHz grade (in progress)
+
+Release 1.2 is a faster grade of release 1.1: `clk_core` at 1.1 GHz
+(0.909 ns) at SS, 0.63 V, 100 C, with release 1.1's function, pins, pin
+order, die and abstract, so that a controller whose host front end runs at
+1.1 GHz takes it in the same slot (specification 2.5; interface 6.1).
+`clk_media`, `clk_ring` and scan shift are unchanged. It is a full build,
+level `wpq_slice_f1100` (`signoff/wpq_slice_f1100.toml`, with the locked
+`signoff/wpq_slice_f1100.limits.toml`), in its own folder
+`build/wpq_slice_f1100` with its own make targets (`grade/f1100.mk`). Its
+source is release 1.1's (the base RTL with `eco/patches`) with the
+grade's patches in `grade/f1100/patches`: the clock and budgets
+(`00_clock.patch`) and one RTL change, the remap table's inputs from flops
+beside the macro (`10_remap_address_register.patch`, called for by run
+f01's clock-tree report). The grade's own flow steps are in
+`grade/f1100/hooks` (output registers beside their pins, cells moved off
+the macros before legalization, core scan chains ending beside their
+scan-out pins, SLVT for the routed repairs); the base flow runs none of
+them, and its placement is byte for byte what it was.
+
+The grade is not signed off. Run f01 (record
+`runs/f01_trial_placement.rst`, commit 4226a3f) took it through the global
+route: 15 failing endpoints at placement (worst -131.6 ps, all over 22 ps
+scan outputs), 2 after the tree (-17.4 ps), and +27.5 ps of setup and
++10.0 ps of hold at the global-route estimate, with 2.0% SLVT and 33 host
+inputs carrying a functional-mode hold buffer (none from the shift mode).
+The first full pass with the changes that its reports called for is run
+f02, still to be recorded.
+
+The grade's RTL runs pass on the patched copy: the sign-off groups lock,
+design, bench and coverage (drain 10.651 GB/s at 909 ps), the four-state
+run and both unit benches (`make test` runs them).
+
 ### Release 1.1
 
 Release 1.1 registers the ring outputs `ring_out_valid` and
@@ -272,14 +305,15 @@ review or a failing test.
 
 The tools needed are those installed on the build machine: `signoff` (the
 project's sign-off command, configured in `signoff/wpq_slice.toml` for
-release 1.0 and `signoff/wpq_slice_eco1.toml` for release 1.1), Yosys
+release 1.0, `signoff/wpq_slice_eco1.toml` for release 1.1 and
+`signoff/wpq_slice_f1100.toml` for the 1.1 GHz grade), Yosys
 with read_slang, OpenROAD, Verilator, Icarus Verilog, KLayout, GNU make and
 GNU patch.
 `make model` also needs Debian's `rumur`.
 
 | Command | What it does |
 |---|---|
-| `make test` | the test command: sign-off's lock, design, bench, coverage and mutants of both levels; the four-state run; the unit benches; the flow through placement; the early sign-off runs of both levels; the floorplan check; the scan flush on the placed netlist |
+| `make test` | the test command: sign-off's lock, design, bench, coverage and mutants of all three levels; the early sign-off runs of the ECO and the grade on their netlists; the four-state run and the unit benches on the base RTL and on the grade's; the flow through placement; the early sign-off run of release 1.0; the floorplan check; the scan flush on the placed netlist |
 | `make synth` | synthesis to `build/synth/wpq_slice.synth.v` |
 | `make place` | floorplan, power grid, placement with the scan-flop swap |
 | `make grt` | global route at placement, with the congestion map and bank-channel count |
@@ -297,6 +331,12 @@ GNU patch.
 | `make eco1-views`, `make eco1-check-views` | release 1.1's views into `build/eco1/views`, the small ones copied to `views/wpq_slice_eco1/`, and their checks with the ring-arc check and the pins against release 1.0's |
 | `make eco1-targets`, `make eco1-scan-flush` | the own target checks and the scan flush on the ECO database |
 | `make eco1-pictures` | the floorplan picture and the ring-strip picture of the ECO's final database, into its reports |
+| `make f1100-src`, `make f1100-synth` | the grade's patched copy in `build/f1100/src` and its synthesis at 909 ps |
+| `make f1100-place`, `f1100-cts`, `f1100-global`, `f1100-route`, `f1100-eco`, `f1100-final`, `f1100-gds` | the base flow's stages on the grade, in `build/wpq_slice_f1100` |
+| `make f1100-endpoints` | failing endpoints at SS by unit and start point, every macro pin's worst setup, host-input hold buffers and threshold shares, on the grade's placed, tree and global-route databases |
+| `make f1100-views`, `make f1100-check-views` | the grade's views into `build/f1100/views`, the small ones copied to `views/wpq_slice_f1100/`, and their checks with the ring-arc check and the abstract against release 1.1's |
+| `make f1100-targets`, `make f1100-scan-flush`, `make f1100-fourstate`, `make f1100-unit-benches` | the own checks of the grade |
+| `make f1100-signoff` | the grade's chain through its views, `signoff run`, own checks and scan flush |
 | `make targets` | the own target checks on the final database |
 | `make scan-flush` | the scan shift through all ten chains on the final netlist |
 | `make check-faults` | each own check run on a bad input, where it must fail |
