@@ -102,6 +102,11 @@ for {set round 1} {$round <= 6} {incr round} {
   }
 }
 
+# A grade may slow an early pin as well.
+if {[info exists ::env(FLOW_HOOKS)] && [file exists $::env(FLOW_HOOKS)/offset_early.tcl]} {
+  source $::env(FLOW_HOOKS)/offset_early.tcl
+}
+
 array unset trim_means
 sta::worst_slack_cmd max
 foreach row $trim_rows before $start {

@@ -131,11 +131,12 @@ foreach {clock chains flops} $domains {
 # Chains
 # ----------------------------------------------------------------------------
 
-# A grade may end chains on flops of its choice (scan_tails, chain index to
-# flop), taken out of their bands here.
+# A grade may begin and end chains on flops of its choice (scan_heads and
+# scan_tails, chain index to flop), taken out of their bands here.
+set scan_heads [dict create]
 set scan_tails [dict create]
-if {[info exists ::env(FLOW_HOOKS)] && [file exists $::env(FLOW_HOOKS)/scan_tails.tcl]} {
-  source $::env(FLOW_HOOKS)/scan_tails.tcl
+if {[info exists ::env(FLOW_HOOKS)] && [file exists $::env(FLOW_HOOKS)/scan_ends.tcl]} {
+  source $::env(FLOW_HOOKS)/scan_ends.tcl
 }
 
 set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
@@ -159,8 +160,11 @@ foreach {clock chains flops} $domains {
     set first [expr {$band * $count / $chains}]
     set last  [expr {($band + 1) * $count / $chains - 1}]
     set chain [move_end_off_sync [walk_order [lrange $by_height $first $last] $stripe]]
-    foreach tail [dict values $scan_tails] {
-      set chain [lsearch -all -inline -not -exact $chain $tail]
+    foreach flop [concat [dict values $scan_heads] [dict values $scan_tails]] {
+      set chain [lsearch -all -inline -not -exact $chain $flop]
+    }
+    if {[dict exists $scan_heads $chain_index]} {
+      set chain [linsert $chain 0 [dict get $scan_heads $chain_index]]
     }
     if {[dict exists $scan_tails $chain_index]} {
       lappend chain [dict get $scan_tails $chain_index]

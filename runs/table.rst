@@ -35,6 +35,7 @@ eco3   (text)    ECO         +3.9        0           +0.7       0         0     
 eco4   a695998   ECO         +9.9        0           +0.7       0         0      7,326 final
 rel2   a90869d   release     +9.9        0           +0.7       0         0      7,326 final
 f01    (text)    global rte  +27.5       0           +10.0      0         --     53,444 cells
+f02    (text)    routed      -19.4       -0.021      +5.0       0         --     7,339 final
 =====  ========  ==========  ==========  ==========  =========  ========  =====  ===================
 
 WNS and TNS are those of ``clk_core`` at placement up to r05; r05's global-route
@@ -113,3 +114,9 @@ Run f01 is the first build of the 1.1 GHz grade, through the global route
 the global-route stage's own, with the clock tree built; setup at SS is
 against the grade's 909 ps, and the area column counts standard cells. The
 record gives the scripts that it ran.
+
+Run f02 is the grade's first pass to GDS (record "Run f02: the 1.1 GHz
+Grade's First Full Pass"), with the first version of grade patch 10, so it
+is a layout run and not a release candidate. Its figures are those of its
+sign-off run (setup at SS and hold at FF in the func mode); the area is the
+final standard-cell area.

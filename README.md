@@ -38,11 +38,41 @@ route: 15 failing endpoints at placement (worst -131.6 ps, all over 22 ps
 scan outputs), 2 after the tree (-17.4 ps), and +27.5 ps of setup and
 +10.0 ps of hold at the global-route estimate, with 2.0% SLVT and 33 host
 inputs carrying a functional-mode hold buffer (none from the shift mode).
-The first full pass with the changes that its reports called for is run
-f02, still to be recorded.
+
+Run f02 (record `runs/f02_first_full_pass.rst`) went to GDS with the steps
+that run f01 called for, but with a first version of patch 10 that added a
+cycle to the remap pass; commit 03d66e6 replaced it, so run f02 is a layout
+run and not a release candidate. Its sign-off run (`SIGNOFF FAIL`, on its
+own RTL copy) gave setup at SS in the func mode -19.4 ps (TT +52.2, FF
++95.0; shift +175.2, +396.8, +513.0 ps), hold +5.3, +7.4 and +5.0 ps at
+SS, TT and FF in both modes, IR drop 1.73% on VDD and 1.77% on VSS, and
+passed LVS, equivalence, gate-level simulation, clocks, power, parasitics,
+electrical and the constraint checks. Its own checks: SLVT 2.35%,
+hold-buffer area 3.88%, `clk_core` insertion 319.3 ps and skew 42.8 ps at
+SS, the scan flush of all ten chains (chain 9 at 89 flops) pass.
+
+Open for the grade, each with its cause in run f02's record:
+
+- Two core scan inputs miss setup in the func mode (`scan_in[6]` by 19.4
+  ps), because a chain's first flop stands up to 200 um from its scan-in
+  pin and the flow sets setup into SI pins false; the chains are to begin
+  beside their scan-in pins.
+- One register-block read path misses by 1.9 ps after the ECO stage
+  (`u_csr.access_addr` to `u_csr.rg_rdata`).
+- Four register-file `clk_core` clock pins stand at -68 to -70 ps against
+  their -40 ps target (own offset check, bound 60 ps); the ECO stage's
+  trim does not slow an early pin.
+- The placed utilization reads 54.23% (54.12% on run f03) against the own
+  check's 53 +- 1%, in release 1.1's die.
+- The grade's views, integration notes section and run records of a
+  release run, and the clean-checkout run, are still to come.
+- Releases 1.0 and 1.1 have not been rebuilt from a clean checkout since
+  the base flow gained the grade's hook points; the base synthesis and
+  placement were checked byte for byte against release 1.0's databases.
 
 The grade's RTL runs pass on the patched copy: the sign-off groups lock,
-design, bench and coverage (drain 10.651 GB/s at 909 ps), the four-state
+design, bench, coverage and mutants (drain 10.651 GB/s at 909 ps; the known
+`GAP_COUNT` bit 19 survivor), the early run on its netlist, the four-state
 run and both unit benches (`make test` runs them).
 
 ### Release 1.1
