@@ -425,8 +425,10 @@ section 2, and are given in the following table.
        own path (S6).
      - offset table and insertion check of the grade's final database
        (``make f1100-targets``). Run f01: no register offset, ``clk_core``
-       at 301.7 to 348.4 ps at SS at the global route. The final check is
-       still to run.
+       at 301.7 to 348.4 ps at SS at the global route. Run f02's final
+       database: no register offset, insertion 319.3 ps and skew 42.8 ps
+       at SS; four register-file clock pins fail their offset bound,
+       which is still open.
    * - S2
      - With a 0 ps minimum on the host inputs in the shift mode, port
        registers clocked late fail hold at FF on about 500 host inputs, and
@@ -434,8 +436,9 @@ section 2, and are given in the following table.
      - high
      - No late clock (S1), and the 60 ps minimum in both modes (S6).
      - hold in the shift mode at FF on every host input in the grade's
-       sign-off run, still to run. Run f01: the shift-mode hold repair at
-       the global route inserted no cell.
+       sign-off run. Run f01: the shift-mode hold repair at the global
+       route inserted no cell. Run f02's sign-off run: worst hold in the
+       shift mode at FF +5.0 ps over all endpoints, host inputs among them.
    * - S3
      - The registered address fans out to the comparators of the one-cycle
        tag loop, so a late clock on it would move the loop's launch on top
@@ -457,18 +460,23 @@ section 2, and are given in the following table.
        ``10_remap_address_register.patch``).
      - setup at SS on every macro pin at the first placement (run f01,
        section 4: +19.4 ps into the remap table after the tree, against
-       +106.5 ps for release 1.0) and in the grade's sign-off run, still
-       to run.
+       +106.5 ps for release 1.0) and in the grade's sign-off run. Run f02
+       (first version of the patch): no macro pin among the failing
+       endpoints at sign-off.
    * - S5
      - ``scan_out[7]`` keeps +22.3 ps at 650 ps on release 1.0 and misses
        at 591 ps, and ``host_credit`` misses by about 4 ps.
      - medium
-     - The scan outputs take 591 ps in the func mode. The credit register,
+     - The scan pins take 591 ps in the func mode. The credit register,
        its inverter and its port buffer stand at the pin, and each core
-       chain ends on the flop nearest its scan-out pin.
-     - output setup in the grade's sign-off run, still to run. Run f01:
-       the scan outputs were the worst endpoints at placement (-131.6 ps),
-       and ``host_credit`` kept +97.3 ps.
+       chain ends on the flop nearest its scan-out pin and, after run f02,
+       begins on the one nearest its scan-in pin.
+     - output setup in the grade's sign-off run. Run f01: the scan outputs
+       were the worst endpoints at placement (-131.6 ps), and
+       ``host_credit`` kept +97.3 ps. Run f02 (chains ending beside their
+       scan-out pins): no output among the failing endpoints at sign-off,
+       but two scan inputs missed setup into their chain's first flop, by
+       up to 19.4 ps; the chains' new beginnings are still to run.
    * - S6
      - Release 1.0's shift-mode budget holds the host inputs to 0 ps, and
        542 of its 543 host inputs carry a hold buffer of 130 to 150 ps at

@@ -91,12 +91,33 @@ pin, behind four repeaters (236 ps). The flow sets setup into every SI pin
 false, since shift runs at 100 MHz, so its own repairs never saw those
 paths. The third is the ECO stage's register-block path
 (``u_csr.access_addr[11]_reg`` to ``u_csr.rg_rdata[0]_reg``, -1.9 ps).
-Every other check that had finished when this record was written passed:
-size, structure, equiv, design, bench, coverage, gatesim, placement, grid,
-LVS, parasitics, electrical, corners, power, clocks, constrained,
-exceptions, sdc and IR (VDD 1.73%, VSS 1.77%, against 2%). The rebuilt
-check fails, since the run's views are not committed (it is not a release
-candidate).
+The run ended ``SIGNOFF FAIL wpq_slice_f1100: 26 passed; failed:
+crossings, slack, rebuilt, faults, record``. Lock, size, structure, equiv,
+design, bench, coverage, gatesim, placement, grid, LVS, parasitics,
+electrical, corners, power (101.7 mW), clocks, constrained, exceptions,
+sdc, IR (VDD 1.73%, VSS 1.77%, against 2%), macros, rtl, routing, mutants,
+DRC and goals passed. The other failures were of the configuration, not of
+the layout:
+
+- crossings: the grade's netlist keeps the merged top bit of two Gray
+  counts under the Gray name (``done_block_gray[3]``, ``rf_write_gray[6]``,
+  also in run f03's netlist), so the binary names that release 1.1's
+  configuration lists match nothing. The grade's configuration now lists
+  the Gray patterns alone.
+- faults: the two ring faults patch release 1.1's copy
+  (``build/eco1/src``), so the grade's bench did not see them; the grade
+  now has its own copies under ``tests/cases/f1100``. The ring-arc fault
+  and the rebuilt check need committed views, which a release run makes.
+- record: the grade has no row in ``runs/signoff.csv`` before its
+  ``--record`` run.
+
+A fault run of the corrected configuration (``--only faults``) then caught
+both ring faults and the moved release 1.1 pin, 3 of 4, the ring-arc fault
+again lacking committed views. The run's views, written by
+``flow/views.mk`` into ``build/f1100/views``, pass the abstract check
+against release 1.1's LEF (889 ports and two supply pins, outline, pins and
+shapes) and the ring-arc check (no arc from a ring input to a ring output
+in the three models). The models' flat-timing check was not run.
 
 4 Own Checks
 ============

@@ -90,15 +90,16 @@ from   = ["u_cmd_fifo.entry[*]_reg"]
 reason = "command FIFO words, read only behind the synchronized write pointer"
 
 # Where a Gray count's top bit equals its binary count's, synthesis keeps one
-# register under the binary name, and that name is listed.
+# register. The grade's netlists keep it under the Gray name (runs f02 and
+# f03), which the patterns below take.
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_media_port.wf_block_gray[*]_reg", "u_media_port.done_block_gray[*]_reg", "u_media_port.done_block[3]_reg"]
+from   = ["u_media_port.wf_block_gray[*]_reg", "u_media_port.done_block_gray[*]_reg"]
 reason = "write-data FIFO block pointers in Gray code, published a block at a time"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_media_port.rf_write_gray[*]_reg", "u_media_port.rf_write_ptr[6]_reg", "u_media_port.rf_read_gray[*]_reg"]
+from   = ["u_media_port.rf_write_gray[*]_reg", "u_media_port.rf_read_gray[*]_reg"]
 reason = "read-return FIFO beat pointers in Gray code"
 
 [[crossing]]
@@ -140,12 +141,12 @@ reason = "ring response fields, held by the core while the acknowledge is high"
 # Each patch breaks the patched copy's RTL, and the bench must then fail.
 [[fault]]
 name  = "ring_output_from_logic"
-patch = "tests/cases/eco1/ring_through.patch"
+patch = "tests/cases/f1100/ring_through.patch"
 fails = "bench"
 
 [[fault]]
 name  = "ring_valid_reset_late"
-patch = "tests/cases/eco1/ring_valid_reset.patch"
+patch = "tests/cases/f1100/ring_valid_reset.patch"
 fails = "bench"
 
 # Release 1.0's models carry the through arcs from the ring inputs.

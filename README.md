@@ -28,8 +28,9 @@ grade's patches in `grade/f1100/patches`: the clock and budgets
 beside the macro (`10_remap_address_register.patch`, called for by run
 f01's clock-tree report). The grade's own flow steps are in
 `grade/f1100/hooks` (output registers beside their pins, cells moved off
-the macros before legalization, core scan chains ending beside their
-scan-out pins, SLVT for the routed repairs); the base flow runs none of
+the macros before legalization, core scan chains beginning and ending
+beside their scan pins, SLVT for the routed repairs, delay buffers ahead of
+early macro clock pins); the base flow runs none of
 them, and its placement is byte for byte what it was.
 
 The grade is not signed off. Run f01 (record
@@ -42,12 +43,13 @@ inputs carrying a functional-mode hold buffer (none from the shift mode).
 Run f02 (record `runs/f02_first_full_pass.rst`) went to GDS with the steps
 that run f01 called for, but with a first version of patch 10 that added a
 cycle to the remap pass; commit 03d66e6 replaced it, so run f02 is a layout
-run and not a release candidate. Its sign-off run (`SIGNOFF FAIL`, on its
-own RTL copy) gave setup at SS in the func mode -19.4 ps (TT +52.2, FF
+run and not a release candidate. Its sign-off run (`SIGNOFF FAIL`, 26
+passed, on its own RTL copy; the crossing and fault failures were of the
+grade's configuration and are fixed) gave setup at SS in the func mode -19.4 ps (TT +52.2, FF
 +95.0; shift +175.2, +396.8, +513.0 ps), hold +5.3, +7.4 and +5.0 ps at
 SS, TT and FF in both modes, IR drop 1.73% on VDD and 1.77% on VSS, and
 passed LVS, equivalence, gate-level simulation, clocks, power, parasitics,
-electrical and the constraint checks. Its own checks: SLVT 2.35%,
+electrical, routing, DRC and the constraint checks. Its own checks: SLVT 2.35%,
 hold-buffer area 3.88%, `clk_core` insertion 319.3 ps and skew 42.8 ps at
 SS, the scan flush of all ten chains (chain 9 at 89 flops) pass.
 
@@ -55,13 +57,16 @@ Open for the grade, each with its cause in run f02's record:
 
 - Two core scan inputs miss setup in the func mode (`scan_in[6]` by 19.4
   ps), because a chain's first flop stands up to 200 um from its scan-in
-  pin and the flow sets setup into SI pins false; the chains are to begin
-  beside their scan-in pins.
+  pin and the flow sets setup into SI pins false. The grade's chains now
+  begin beside their scan-in pins (`grade/f1100/hooks/scan_ends.tcl`),
+  not yet run.
 - One register-block read path misses by 1.9 ps after the ECO stage
   (`u_csr.access_addr` to `u_csr.rg_rdata`).
 - Four register-file `clk_core` clock pins stand at -68 to -70 ps against
-  their -40 ps target (own offset check, bound 60 ps); the ECO stage's
-  trim does not slow an early pin.
+  their -40 ps target (own offset check, bound 60 ps); the base ECO
+  stage's trim does not slow an early pin. The grade's trim now puts delay
+  buffers ahead of such a pin (`grade/f1100/hooks/offset_early.tcl`), not
+  yet run.
 - The placed utilization reads 54.23% (54.12% on run f03) against the own
   check's 53 +- 1%, in release 1.1's die.
 - The grade's views, integration notes section and run records of a
