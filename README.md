@@ -35,8 +35,8 @@ them, and its placement is byte for byte what it was.
 
 The grade is not signed off. Run f01 (record
 `runs/f01_trial_placement.rst`, commit 4226a3f) took it through the global
-route: 15 failing endpoints at placement (worst -131.6 ps, all over 22 ps
-scan outputs), 2 after the tree (-17.4 ps), and +27.5 ps of setup and
+route: 15 failing endpoints at placement (worst -131.6 ps; every miss of
+more than 22 ps a scan output), 2 after the tree (-17.4 ps), and +27.5 ps of setup and
 +10.0 ps of hold at the global-route estimate, with 2.0% SLVT and 33 host
 inputs carrying a functional-mode hold buffer (none from the shift mode).
 
@@ -44,9 +44,9 @@ Run f02 (record `runs/f02_first_full_pass.rst`) went to GDS with the steps
 that run f01 called for, but with a first version of patch 10 that added a
 cycle to the remap pass; commit 03d66e6 replaced it, so run f02 is a layout
 run and not a release candidate. Its sign-off run (`SIGNOFF FAIL`, 26
-passed, on its own RTL copy; the crossing and fault failures were of the
-grade's configuration and are fixed) gave setup at SS in the func mode -19.4 ps (TT +52.2, FF
-+95.0; shift +175.2, +396.8, +513.0 ps), hold +5.3, +7.4 and +5.0 ps at
+passed, on its own RTL copy; its crossing and fault failures came from
+the grade's configuration, since corrected) gave setup at SS in the func
+mode -19.4 ps (TT +52.2, FF +95.0; shift +175.2, +396.8, +513.0 ps), hold +5.3, +7.4 and +5.0 ps at
 SS, TT and FF in both modes, IR drop 1.73% on VDD and 1.77% on VSS, and
 passed LVS, equivalence, gate-level simulation, clocks, power, parasitics,
 electrical, routing, DRC and the constraint checks. Its own checks: SLVT 2.35%,
