@@ -19,7 +19,8 @@ export THREADS DESIGN_DIR NETLIST SDC_FILES SHIFT_SDC
 
 # A grade's own flow steps (grade/f1100.mk), empty for the base flow
 FLOW_HOOKS ?=
-HOOK_INPUTS := $(if $(FLOW_HOOKS),$(sort $(wildcard $(FLOW_HOOKS)/*.tcl)))
+# Each stage's inputs name the hooks that its scripts source.
+hooks = $(if $(FLOW_HOOKS),$(wildcard $(addprefix $(FLOW_HOOKS)/,$(1))))
 export FLOW_HOOKS
 
 include flow/views.mk
@@ -72,12 +73,12 @@ endef
 
 FLOORPLAN_INPUTS := flow/platform.tcl flow/floorplan.tcl flow/pins.tcl $(NETLIST)
 PDN_INPUTS       := flow/platform.tcl flow/pdn.tcl $(DESIGN_DIR)/1_floorplan.odb
-PLACE_INPUTS     := flow/platform.tcl flow/place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl $(HOOK_INPUTS) $(SDC_FILES) $(DESIGN_DIR)/2_pdn.odb
+PLACE_INPUTS     := flow/platform.tcl flow/place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl $(call hooks,after_global_placement.tcl before_detailed_placement.tcl scan_ends.tcl) $(SDC_FILES) $(DESIGN_DIR)/2_pdn.odb
 GRT_INPUTS       := flow/platform.tcl flow/grt.tcl $(SDC_FILES) $(DESIGN_DIR)/3_place.odb
-CTS_INPUTS       := flow/platform.tcl flow/constraints.tcl flow/cts.tcl flow/clock_trunk.tcl $(SDC_FILES) $(DESIGN_DIR)/3_place.odb
-GLOBAL_INPUTS    := flow/platform.tcl flow/constraints.tcl flow/modes.tcl flow/hold_trim.tcl flow/global_route.tcl flow/clock_report.tcl $(HOOK_INPUTS) $(SDC_FILES) $(SHIFT_SDC) $(DESIGN_DIR)/5_cts.odb
+CTS_INPUTS       := flow/platform.tcl flow/constraints.tcl flow/cts.tcl flow/clock_trunk.tcl $(call hooks,clock_trunk.tcl) $(SDC_FILES) $(DESIGN_DIR)/3_place.odb
+GLOBAL_INPUTS    := flow/platform.tcl flow/constraints.tcl flow/modes.tcl flow/hold_trim.tcl flow/global_route.tcl flow/clock_report.tcl $(call hooks,repair_cells.tcl) $(SDC_FILES) $(SHIFT_SDC) $(DESIGN_DIR)/5_cts.odb
 DETAIL_INPUTS    := flow/platform.tcl flow/detail_route.tcl $(DESIGN_DIR)/6_grt.odb
-ECO_INPUTS       := flow/platform.tcl flow/constraints.tcl flow/modes.tcl flow/hold_trim.tcl flow/eco.tcl flow/offset_trim.tcl scripts/check_targets/offsets.tcl $(HOOK_INPUTS) $(SDC_FILES) $(SHIFT_SDC) $(DESIGN_DIR)/6_route.odb
+ECO_INPUTS       := flow/platform.tcl flow/constraints.tcl flow/modes.tcl flow/hold_trim.tcl flow/eco.tcl flow/offset_trim.tcl scripts/check_targets/offsets.tcl $(call hooks,repair_cells.tcl offset_early.tcl) $(SDC_FILES) $(SHIFT_SDC) $(DESIGN_DIR)/6_route.odb
 FINAL_INPUTS     := flow/platform.tcl flow/constraints.tcl flow/final.tcl $(SDC_FILES) $(DESIGN_DIR)/6_eco.odb
 GDS_INPUTS       := flow/gds.py $(DESIGN_DIR)/final.def
 

@@ -19,6 +19,12 @@ set trunk_master    BUFx16f_ASAP7_75t_L
 set trunk_spacing   125.0
 set tap_sink_limit  400
 set tap_span        50.0
+set trunk_turn      0
+
+# A grade's flow may change these settings (FLOW_HOOKS names its folder).
+if {[info exists ::env(FLOW_HOOKS)] && [file exists $::env(FLOW_HOOKS)/clock_trunk.tcl]} {
+  source $::env(FLOW_HOOKS)/clock_trunk.tcl
+}
 
 # ----------------------------------------------------------------------------
 # Sites for fixed buffers
@@ -27,6 +33,7 @@ set tap_span        50.0
 # Trunk and tap buffers take a legal site at once and are set FIRM, so that
 # legalization moves the logic around them and never the buffers.
 set occupied {}
+set macro_boxes {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP" || [$inst getPlacementStatus] in {FIRM LOCKED FIXED}} {
@@ -34,6 +41,9 @@ foreach inst [$block getInsts] {
     set margin [expr {[$master isBlock] ? round(2.0 * $dbu) : 0}]
     lappend occupied [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
       [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+    if {[$master isBlock]} {
+      lappend macro_boxes [lindex $occupied end]
+    }
   }
 }
 
@@ -125,23 +135,112 @@ proc add_buffer {name master_name input_net x_um y_um} {
 
 # Buffers every trunk_spacing um along an L from one point to another, the
 # last one at the far point; returns the net of the last buffer
-proc buffer_run {prefix input_net from to {last_name ""}} {
-  global trunk_master trunk_spacing
+# Points of a run's buffers, every trunk_spacing um along an L from one
+# point to another, the last one at the far point. The L runs along x first
+# (order xy) or along y first (order yx).
+proc run_points {from to order} {
+  global trunk_spacing
   lassign $from x0 y0
   lassign $to x1 y1
   set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
   set count  [expr {max(1, int(ceil($length / $trunk_spacing)))}]
-  set net $input_net
+  set points {}
   for {set i 1} {$i <= $count} {incr i} {
     set along [expr {$length * $i / $count}]
-    set run_x [expr {abs($x1 - $x0)}]
-    if {$along <= $run_x} {
-      set x [expr {$x0 + ($x1 > $x0 ? 1 : -1) * $along}]
-      set y $y0
+    if {$order eq "xy"} {
+      set run_x [expr {abs($x1 - $x0)}]
+      if {$along <= $run_x} {
+        set x [expr {$x0 + ($x1 > $x0 ? 1 : -1) * $along}]
+        set y $y0
+      } else {
+        set x $x1
+        set y [expr {$y0 + ($y1 > $y0 ? 1 : -1) * ($along - $run_x)}]
+      }
     } else {
-      set x $x1
-      set y [expr {$y0 + ($y1 > $y0 ? 1 : -1) * ($along - $run_x)}]
+      set run_y [expr {abs($y1 - $y0)}]
+      if {$along <= $run_y} {
+        set x $x0
+        set y [expr {$y0 + ($y1 > $y0 ? 1 : -1) * $along}]
+      } else {
+        set x [expr {$x0 + ($x1 > $x0 ? 1 : -1) * ($along - $run_y)}]
+        set y $y1
+      }
     }
+    lappend points [list $x $y]
+  }
+  return $points
+}
+
+# Distance in um from a point to the nearest point off the macros, straight
+# along x or y and inside the core: about how far the point's buffer moves
+# when it takes a free site
+proc macro_escape {x y} {
+  global macro_boxes
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set core  [$block getCoreArea]
+  set px [expr {$x * $dbu}]
+  set py [expr {$y * $dbu}]
+  set best ""
+  foreach {dx dy} {1 0 -1 0 0 1 0 -1} {
+    set qx $px
+    set qy $py
+    set moved 1
+    while {$moved} {
+      set moved 0
+      foreach box $macro_boxes {
+        lassign $box bx0 by0 bx1 by1
+        if {$qx >= $bx0 && $qx <= $bx1 && $qy >= $by0 && $qy <= $by1} {
+          if {$dx > 0} { set qx [expr {$bx1 + 1}] }
+          if {$dx < 0} { set qx [expr {$bx0 - 1}] }
+          if {$dy > 0} { set qy [expr {$by1 + 1}] }
+          if {$dy < 0} { set qy [expr {$by0 - 1}] }
+          set moved 1
+        }
+      }
+    }
+    if {$qx < [$core xMin] || $qx > [$core xMax] || $qy < [$core yMin] || $qy > [$core yMax]} {
+      continue
+    }
+    set distance [expr {(abs($qx - $px) + abs($qy - $py)) / double($dbu)}]
+    if {$best eq "" || $distance < $best} {
+      set best $distance
+    }
+  }
+  return [expr {$best eq "" ? 1e6 : $best}]
+}
+
+# Sum of the escapes of a run's points
+proc run_escape {points} {
+  set sum 0.0
+  foreach point $points {
+    set sum [expr {$sum + [macro_escape {*}$point]}]
+  }
+  return $sum
+}
+
+# Buffers along a run; returns the net of the last buffer. A run goes along
+# x first. Where trunk_turn is set (by a grade's hook), a run whose points
+# along y first lie nearer to free sites goes that way: a point on a macro
+# takes the nearest free site, which can lie in the next channel.
+proc buffer_run {prefix input_net from to {last_name ""}} {
+  global trunk_master trunk_turn
+  set points [run_points $from $to xy]
+  if {$trunk_turn} {
+    set turned [run_points $from $to yx]
+    set escape_x [run_escape $points]
+    set escape_y [run_escape $turned]
+    if {$escape_y < $escape_x} {
+      utl::info FLW 73 "$prefix: along y first, its buffers [format %.1f $escape_y] um off their points against [format %.1f $escape_x] um"
+      set points $turned
+    }
+  }
+  set count [llength $points]
+  set net $input_net
+  set i 0
+  foreach point $points {
+    incr i
+    lassign $point x y
     set name [expr {$i == $count && $last_name ne "" ? $last_name : "${prefix}_$i"}]
     set net [add_buffer $name $trunk_master $net $x $y]
   }

@@ -85,7 +85,9 @@ proc net_pins {} {
 read_extraction $::env(DESIGN_DIR)/6_route.odb $::env(DESIGN_DIR)/6_eco_before.spef
 load_mode func
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* SDF* ICG* *_ASAP7_75t_SL}
-# A grade may free more cells for repair: the 1.1 GHz grade frees SLVT.
+# A grade may free more cells for repair (the 1.1 GHz grade frees SLVT), and
+# set a setup margin for the repairs below.
+set eco_setup_margin 0
 if {[info exists ::env(FLOW_HOOKS)] && [file exists $::env(FLOW_HOOKS)/repair_cells.tcl]} {
   source $::env(FLOW_HOOKS)/repair_cells.tcl
 }
@@ -126,9 +128,9 @@ record_inserted $before slew $inserted_report
 # Setup repair
 # ----------------------------------------------------------------------------
 
-if {[sta::worst_slack_cmd max] < 0} {
+if {[sta::worst_slack_cmd max] < $eco_setup_margin * 1e-12} {
   set before [instance_names]
-  repair_timing -setup -setup_margin 0 -repair_tns 100
+  repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
   record_inserted $before setup $inserted_report
 }
 
@@ -159,9 +161,9 @@ load_mode func
 set_dont_use [get_lib_cells {HB*_ASAP7_75t_R HB*_ASAP7_75t_L}]
 file delete $reports/hold_trim_eco.rpt
 hold_trim 10 5 $reports/hold_trim_eco.rpt
-if {[sta::worst_slack_cmd max] < 0} {
+if {[sta::worst_slack_cmd max] < $eco_setup_margin * 1e-12} {
   set before [instance_names]
-  repair_timing -setup -setup_margin 0 -sequence "sizeup,swap"
+  repair_timing -setup -setup_margin $eco_setup_margin -sequence "sizeup,swap"
   record_inserted $before setup $inserted_report
 }
 
