@@ -427,8 +427,10 @@ section 2, and are given in the following table.
        (``make f1100-targets``). Run f01: no register offset, ``clk_core``
        at 301.7 to 348.4 ps at SS at the global route. Run f02's final
        database: no register offset, insertion 319.3 ps and skew 42.8 ps
-       at SS; four register-file clock pins fail their offset bound,
-       which is still open.
+       at SS; four register-file clock pins fail their offset bound.
+       Run f05's final database: no register offset, insertion 320.3 ps
+       and skew 39.6 ps at SS, all 16 macro offsets within 15 ps of their
+       target.
    * - S2
      - With a 0 ps minimum on the host inputs in the shift mode, port
        registers clocked late fail hold at FF on about 500 host inputs, and
@@ -439,6 +441,8 @@ section 2, and are given in the following table.
        sign-off run. Run f01: the shift-mode hold repair at the global
        route inserted no cell. Run f02's sign-off run: worst hold in the
        shift mode at FF +5.0 ps over all endpoints, host inputs among them.
+       Run f05's sign-off run: no host input among the hold misses; the
+       one miss (-2.3 ps at FF) is a shift path inside the ingress port.
    * - S3
      - The registered address fans out to the comparators of the one-cycle
        tag loop, so a late clock on it would move the loop's launch on top
@@ -462,7 +466,8 @@ section 2, and are given in the following table.
        section 4: +19.4 ps into the remap table after the tree, against
        +106.5 ps for release 1.0) and in the grade's sign-off run. Run f02
        (first version of the patch): no macro pin among the failing
-       endpoints at sign-off.
+       endpoints at sign-off. Run f05 (the three-cycle patch): the same, and
+       +352.7 ps into the remap table after the tree.
    * - S5
      - ``scan_out[7]`` keeps +22.3 ps at 650 ps on release 1.0 and misses
        at 591 ps, and ``host_credit`` misses by about 4 ps.
@@ -476,7 +481,10 @@ section 2, and are given in the following table.
        ``host_credit`` kept +97.3 ps. Run f02 (chains ending beside their
        scan-out pins): no output among the failing endpoints at sign-off,
        but two scan inputs missed setup into their chain's first flop, by
-       up to 19.4 ps; the chains' new beginnings are still to run.
+       up to 19.4 ps. Run f05 (chains beginning beside their scan-in
+       pins): ``host_credit`` +107.5 ps at SS, no scan output failing, and
+       ``scan_in[4]`` missing by 31.1 ps through two hold cells of which
+       one holds at FF (open).
    * - S6
      - Release 1.0's shift-mode budget holds the host inputs to 0 ps, and
        542 of its 543 host inputs carry a hold buffer of 130 to 150 ps at

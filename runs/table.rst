@@ -36,6 +36,9 @@ eco4   a695998   ECO         +9.9        0           +0.7       0         0     
 rel2   a90869d   release     +9.9        0           +0.7       0         0      7,326 final
 f01    (text)    global rte  +27.5       0           +10.0      0         --     53,444 cells
 f02    (text)    routed      -19.4       -0.021      +5.0       0         --     7,339 final
+f04    fa56f35   global rte  +31.0       0           +10.2      --        --     clk_core 359 / 40 ps
+f05a   573e764   global rte  +30.4       0           +8.7       0         --     clk_core 335 / 50 ps
+f05    573e764   routed      -31.1       -0.031      -2.3       0         0      7,298 final
 =====  ========  ==========  ==========  ==========  =========  ========  =====  ===================
 
 WNS and TNS are those of ``clk_core`` at placement up to r05; r05's global-route
@@ -120,3 +123,16 @@ Grade's First Full Pass"), with the first version of grade patch 10, so it
 is a layout run and not a release candidate. Its figures are those of its
 sign-off run (setup at SS and hold at FF in the func mode); the area is the
 final standard-cell area.
+
+Run f04 is a clean-checkout build of the grade at commit fa56f35, stopped
+in the detailed route (record "Run f04: a Clock Tap that Delayed the
+Tree"). Its figures are the global-route stage's own, and the area column
+gives the latest ``clk_core`` arrival at SS and the spread of the
+registers' arrivals there, from the stage's clock report; its overflow was
+not kept. Run f05a is the tree and global route of commit 573e764 on run
+f04's placement, with the same columns, which run f05 takes on to GDS.
+
+Run f05 takes run f05a on to GDS (record "Run f05: the Grade's Second Full
+Pass"). Its figures are those of its sign-off run (setup at SS and hold at
+FF in the func mode; DRC counts the judged markers); the area is the final
+standard-cell area.

@@ -29,9 +29,10 @@ beside the macro (`10_remap_address_register.patch`, called for by run
 f01's clock-tree report). The grade's own flow steps are in
 `grade/f1100/hooks` (output registers beside their pins, cells moved off
 the macros before legalization, core scan chains beginning and ending
-beside their scan pins, SLVT for the routed repairs, delay buffers ahead of
-early macro clock pins); the base flow runs none of
-them, and its placement is byte for byte what it was.
+beside their scan pins, clock trunk runs turned along y where that keeps
+their buffers off the macros, SLVT and a 5 ps setup margin for the routed
+repairs, delay buffers ahead of early macro clock pins); the base flow
+runs none of them, and its placement is byte for byte what it was.
 
 The grade is not signed off. Run f01 (record
 `runs/f01_trial_placement.rst`, commit 4226a3f) took it through the global
@@ -53,27 +54,49 @@ electrical, routing, DRC and the constraint checks. Its own checks: SLVT 2.35%,
 hold-buffer area 3.88%, `clk_core` insertion 319.3 ps and skew 42.8 ps at
 SS, the scan flush of all ten chains (chain 9 at 89 flops) pass.
 
-Open for the grade, each with its cause in run f02's record:
+Run f04 (record "Run f04: a Clock Tap that Delayed the Tree"), a clean-checkout build of
+commit fa56f35, was stopped in the detailed route: one clock tap's run
+crossed a bank macro, and the tree, balanced to that tap, reached 359.0 ps
+at SS at the global route. Commit 573e764 turns such runs (335.3 ps).
 
-- Two core scan inputs miss setup in the func mode (`scan_in[6]` by 19.4
-  ps), because a chain's first flop stands up to 200 um from its scan-in
-  pin and the flow sets setup into SI pins false. The grade's chains now
-  begin beside their scan-in pins (`grade/f1100/hooks/scan_ends.tcl`),
-  not yet run.
-- One register-block read path misses by 1.9 ps after the ECO stage
-  (`u_csr.access_addr` to `u_csr.rg_rdata`).
-- Four register-file `clk_core` clock pins stand at -68 to -70 ps against
-  their -40 ps target (own offset check, bound 60 ps); the base ECO
-  stage's trim does not slow an early pin. The grade's trim now puts delay
-  buffers ahead of such a pin (`grade/f1100/hooks/offset_early.tcl`), not
-  yet run.
-- The placed utilization reads 54.23% (54.12% on run f03) against the own
-  check's 53 +- 1%, in release 1.1's die.
-- The grade's views, integration notes section and run records of a
-  release run, and the clean-checkout run, are still to come.
+Run f05 (record "Run f05: the Grade's Second Full Pass", commit 573e764, the tree
+and route of that commit on run f04's placement, in a clone outside the
+project's parent folder, so lock not applicable) went to GDS. Its
+sign-off run ended `SIGNOFF FAIL` (26 passed): setup in the func mode
+-31.1 ps at SS (TT +79.9, FF +138.7; shift +248.8, +428.6, +528.9 ps),
+hold +3.5, -1.5 and -2.3 ps at SS, TT and FF in both modes, IR drop 1.72%
+on VDD and 1.77% on VSS, power 101.74 mW; LVS, equivalence, gate-level
+simulation, crossings, DRC, routing, electrical, SDC, goals and the four
+faults pass. Its own checks: SLVT 2.21%, hold-buffer area 4.03%,
+`clk_core` insertion 320.3 ps and skew 39.6 ps at SS (220.2 and 48.5 ps
+at FF), all 16 offsets within 15 ps of their target, the scan flush of all
+ten chains (chain 9 at 89 flops) and the views' checks pass (abstract equal
+to release 1.1's, models within flat timing's margins, no ring arc).
+
+Open for the grade, each with its cause in run f05's record:
+
+- Setup from `scan_in[4]` into its chain's first flop misses by 31.1 ps at
+  SS: the path carries two hold cells where one holds at FF, and the
+  flow, with both corners loaded, counts the port budget from another
+  mean-arrival register than sign-off does, so its hold trim saw the path
+  as met.
+- One shift path misses hold by 2.3 ps at FF and 1.5 ps at TT
+  (`u_ingress.w_data[134]` to `u_ingress.t_data[147]` SI).
+- Clock-pin slew at TT is 64.0 ps against 60 ps on the 11 flops of one
+  leaf net in the north strip, whose buffer the legalizer put 45 um away;
+  the flow does not hold clock pins to 60 ps at TT.
+- The placed utilization reads 54.13% against the own check's 53 +- 1%, in
+  release 1.1's die.
+- The grade's views are not committed, `runs/signoff.csv` has no row for
+  it, and the integration notes have no section for it yet: they come from
+  the release run.
 - Releases 1.0 and 1.1 have not been rebuilt from a clean checkout since
   the base flow gained the grade's hook points; the base synthesis and
   placement were checked byte for byte against release 1.0's databases.
+  Commit 573e764 rewrote the base clock trunk's runs (the base keeps every
+  run along x first, with the same arithmetic) and gave the ECO stage a
+  setup margin that the base leaves at 0; the base clock tree and ECO
+  stages have not been run again since.
 
 The grade's RTL runs pass on the patched copy: the sign-off groups lock,
 design, bench, coverage and mutants (drain 10.651 GB/s at 909 ps; the known
