@@ -95,8 +95,10 @@ Open for the grade, each with its cause in run f05's record:
   placement were checked byte for byte against release 1.0's databases.
   Commit 573e764 rewrote the base clock trunk's runs (the base keeps every
   run along x first, with the same arithmetic) and gave the ECO stage a
-  setup margin that the base leaves at 0; the base clock tree and ECO
-  stages have not been run again since.
+  setup margin that the base leaves at 0. The base clock tree stage of
+  commit 1ce5f94, run at twelve threads on release 1.0's placement, wrote
+  a database byte for byte release 1.0's; the base ECO stage has not been
+  run again since.
 
 The grade's RTL runs pass on the patched copy: the sign-off groups lock,
 design, bench, coverage and mutants (drain 10.651 GB/s at 909 ps; the known
