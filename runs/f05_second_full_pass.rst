@@ -139,7 +139,13 @@ routed database where the change is local.
 
 1. Port paths judged as sign-off judges them: one corner loaded at a time,
    so that the mean-arrival register is sign-off's, for the hold trim of
-   the scan and host inputs.
+   the scan and host inputs. A trial on the final database, in sessions of
+   one corner each with the func constraints and the final SPEF, took the
+   first of the two hold cells (``hold15385``) out of ``scan_in[4]``'s
+   path: setup at SS then read +80.9 ps and hold at FF +7.3 ps, before
+   any route of the changed net. The other seven core scan inputs read
+   +62.3 to +81.4 ps of setup at SS and +7.2 to +27.3 ps of hold at FF
+   as they stand.
 2. The hold miss into ``u_ingress.t_data[147]_reg/SI``: a delay cell on
    the routed database, judged at TT and FF as sign-off judges them.
 3. Clock-pin slew held to 60 ps at TT by the flow: a leaf buffer moved to
