@@ -20,6 +20,7 @@ module wpq_media_port (
   // media side
   input  logic          clk_media,
   input  logic          rst_media,
+  input  logic          core_rst_seen,
   input  logic          flush_req,
   output logic          flush_ack,
   output logic          media_flush,
@@ -386,7 +387,11 @@ module wpq_media_port (
     endcase
   end
 
-  assign mc_pop        = mc_valid && !flushing && !media_cmd_valid && command_ok;
+  // No command is taken from the FIFO while the core reset is seen here,
+  // which is at once when rst_core_n falls: the core's pointers may reach
+  // this side before flush_req does, and a slot that the write pointer
+  // covers at the reset edge need not hold its command.
+  assign mc_pop        = mc_valid && !flushing && !core_rst_seen && !media_cmd_valid && command_ok;
   assign command_taken = media_cmd_valid && media_cmd_ready;
 
   always_ff @(posedge clk_media) begin

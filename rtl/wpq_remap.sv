@@ -108,14 +108,17 @@ module wpq_remap #(
   // Request choice
   // ==========================================================================
 
-  // A commit goes first, so the copy that blocks the selector ends soon. Ring
-  // accesses go before the selector, which would otherwise starve them.
+  // The identity initialization goes first: it starts at the first idle
+  // cycle after TBL_CMD = 3, and a copy that completes before or while it
+  // runs is committed after it. A commit goes next, so the copy that blocks
+  // the selector ends soon, then the request parked behind it. Ring accesses
+  // go before the selector, which would otherwise starve them.
   assign idle        = !stage_read && !stage_capture && !stage_write && !copy_issue && !init_run;
-  assign take_commit = idle && commit_pending;
-  assign take_resume = idle && !commit_pending && parked;
-  assign take_init   = idle && !commit_pending && !parked && init_pending;
-  assign take_table  = idle && !commit_pending && !parked && !init_pending && tbl_req;
-  assign take_select = idle && !commit_pending && !parked && !init_pending && !tbl_req && rq_room && sel_valid;
+  assign take_init   = idle && init_pending;
+  assign take_commit = idle && !init_pending && commit_pending;
+  assign take_resume = idle && !init_pending && !commit_pending && parked;
+  assign take_table  = idle && !init_pending && !commit_pending && !parked && tbl_req;
+  assign take_select = idle && !init_pending && !commit_pending && !parked && !tbl_req && rq_room && sel_valid;
   assign take_any    = take_commit || take_resume || take_table || take_select;
 
   assign sel_ready = take_select;

@@ -20,6 +20,7 @@ module wpq_reset_ctrl (
   output logic media_rst_seen,
   output logic ring_rst_seen,
   output logic core_rst_seen,
+  output logic core_rst_seen_media,
 
   // flush handshake
   output logic core_flush,
@@ -78,6 +79,15 @@ module wpq_reset_ctrl (
     .rst_n_async (rst_core_n),
     .scan_mode   (scan_mode),
     .rst         (core_rst_seen)
+  );
+
+  // core reset in the media domain, where it stops the command pops before
+  // flush_req arrives, since the core's pointers can arrive first
+  wpq_reset_sync u_core_reset_media (
+    .clk         (clk_media),
+    .rst_n_async (rst_core_n),
+    .scan_mode   (scan_mode),
+    .rst         (core_rst_seen_media)
   );
 
   // ==========================================================================

@@ -58,6 +58,7 @@ module wpq_slice #(
   logic                     rst_ring;
   logic                     ring_rst_seen;
   logic                     core_rst_seen;
+  logic                     core_rst_seen_media;
   logic                     core_flush;
   logic                     core_reset_flush;
   logic                     flush_done;
@@ -189,6 +190,7 @@ module wpq_slice #(
     .media_rst_seen   (),
     .ring_rst_seen    (ring_rst_seen),
     .core_rst_seen    (core_rst_seen),
+    .core_rst_seen_media (core_rst_seen_media),
     .core_flush       (core_flush),
     .core_reset_flush (core_reset_flush),
     .flush_done       (flush_done),
@@ -507,6 +509,7 @@ module wpq_slice #(
     .cp_done         (cp_done),
     .clk_media       (clk_media),
     .rst_media       (rst_media),
+    .core_rst_seen   (core_rst_seen_media),
     .flush_req       (flush_req),
     .flush_ack       (flush_ack),
     .media_flush     (media_flush),

@@ -5,6 +5,7 @@
 
 # Usage: sh tests/unit_bench.sh BENCH [WORK_DIR]
 #   remap_cycle   remap unit through a full start-gap cycle of 32,768 moves
+#   remap_init    remap unit initialization while a copy is pending
 #   event_count   event counters of the register block past 2^20
 # The bench works in WORK_DIR, by default build/tests/BENCH, on the RTL in
 # UNIT_RTL, by default rtl.
@@ -29,6 +30,11 @@ case $bench in
     top=wpq_remap_cycle_tb
     sources="models/fakeram7_2048x39.sv $rtl/wpq_sram_2048x39.sv $rtl/wpq_remap.sv"
     verdict="REMAP CYCLE PASS"
+    ;;
+  remap_init)
+    top=wpq_remap_init_tb
+    sources="models/fakeram7_2048x39.sv $rtl/wpq_sram_2048x39.sv $rtl/wpq_remap.sv"
+    verdict="REMAP INIT PASS"
     ;;
   event_count)
     top=wpq_event_count_tb
