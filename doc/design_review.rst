@@ -496,3 +496,61 @@ section 2, and are given in the following table.
        records. Run f01: 33 host inputs carry a hold buffer, all from the
        functional mode's repair at FF, none from the shift mode, and no
        host input failed setup.
+
+6 Cases Found in the RTL
+========================
+
+The following cases were found in the RTL of the table initialization and
+the core reset, and the RTL is repaired. They are given in the following
+table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - ``TBL_CMD`` = 3 while a drain was parked behind a pending copy. The
+       commit and the parked drain went ahead of the initialization, which
+       then wrote STATE 0 over the committed STATE, so the table no longer
+       matched the gap that the copy had moved.
+     - medium
+     - The initialization goes first, at the first idle cycle after the
+       command. A copy pending then is committed after it, with its new
+       STATE over the initialized word, and the parked request runs with
+       that STATE (specification 4.4, 4.5).
+     - unit bench ``remap_init`` (``make test``), with ``TBL_CMD`` = 3
+       while a drain is parked and the copy completing at the command,
+       during the initialization and after it. The commit follows the
+       initialization, the parked drain leaves at its unit under the new
+       STATE, and the table is read back (passes).
+   * - D2
+     - A command FIFO slot that the published write pointer covered at a
+       core reset edge could hold a stale command, since the slot and the
+       pointer can see the reset at different edges, and the media side
+       took commands until it saw ``flush_req``.
+     - high
+     - The media side sees ``rst_core_n`` through its own synchronizer,
+       asserted as the pin falls, and takes no command from the FIFO while
+       it sees the reset (specification 2.3, and decision 4 of the
+       model-checking report).
+     - slice bench ``core_reset_offer``, with 400 pulses of ``rst_core_n``
+       of 40 to 60 ns at random moments under full traffic. No command is
+       first offered after the first ``clk_media`` edge after the fall, and
+       no flush ends with write beats or reads owed (passes). Simulation
+       applies a reset to every flop at one edge, so flops that see the
+       reset at different edges are not shown by the run. That case is
+       closed by the rule that no command is taken while the reset is seen.
+   * - D3
+     - The media side saw a core reset only through ``flush_req`` and
+       offered new commands for several ``clk_media`` cycles after
+       ``rst_core_n`` fell, against decision 4 of the model-checking
+       report.
+     - low
+     - As D2. A command already on offer stays on offer until the device
+       takes it, and the flush waits for it (specification 2.3).
+     - slice bench ``core_reset_offer``, as for D2 (passes)

@@ -106,7 +106,8 @@ command is taken in a cycle with ``media_cmd_valid`` and ``media_cmd_ready``
 high, and a write beat with ``media_wr_valid`` and ``media_wr_ready`` high.
 ``media_cmd_op``, ``media_cmd_addr`` and the write beat stay stable while
 their valid is high and not taken. Each WRITE command is followed, in command
-order, by exactly 16 write beats, ``media_wr_last`` on the 16th. The beats of
+order, by exactly 16 write beats, ``media_wr_last`` on the 16th. The first
+beat of a WRITE is offered after the command is taken. The beats of
 a block are offered in consecutive cycles while ``media_wr_ready`` is high.
 
 Each READ command is answered by the device with exactly 16 read beats, in
@@ -171,9 +172,14 @@ each eight blocks, within the physical region.
        command not complete, in its original order, with its original
        address. A write whose last beat was taken before the reset may be
        written again with the same data, and a copy may be repeated.
+   * - ``rst_core_n`` falls
+     - No command is first offered after the first ``clk_media`` edge that
+       follows the fall, until the flush has ended. A command on offer when
+       ``rst_core_n`` falls stays on offer until the device takes it, and
+       the flush waits for it.
    * - ``rst_core_n`` during a write burst
-     - The slice finishes the burst it has started, and offers no further
-       command until the flush has ended.
+     - The slice finishes the burst it has started, and the burst of a
+       WRITE that the device takes in the flush, before it ends the flush.
    * - ``rst_core_n`` with reads outstanding
      - The slice takes and drops the returning beats before it ends the
        flush.
@@ -202,7 +208,9 @@ response frame with HOP = 0, CMD[7] = 1, the write flag of the request, the
 status, the address and the data (read data, or the write data echoed).
 Status codes are 0 OK, 1 BUSY and 2 ERROR. The controller keeps one request
 outstanding and sends the next only after the response to the last has
-returned.
+returned. A response starts within 16 ``clk_ring`` cycles of the request's
+last byte, and a table read or write also waits for its remap pass (the
+specification, section 4.4).
 
 ``ring_out_valid`` and ``ring_out_data`` come from flops on ``clk_ring``, so
 no path runs from a ring input to a ring output. A byte that the slice
@@ -237,14 +245,18 @@ table as combinational from ``ring_in_valid`` and ``ring_in_data[7]``.
      - Both take the remap pipeline, one after the other. The order is
        free, and each sees the word as the other left it.
    * - A table write to a region with a copy pending
-     - The commit of the copy then replaces the STATE field only.
+     - The commit of the copy then replaces the STATE field only, unless
+       the copy and every command ahead of it have completed, or a request
+       is parked behind the copy. In those cases the write follows the
+       commit and keeps its own STATE.
 
 5 Registers
 ===========
 
 The registers are given in the following table. Offsets are byte addresses.
 Reserved bits read 0, and writes to read-only registers are ignored. An
-unmapped address answers ERROR.
+unmapped address answers ERROR. An address that is not a multiple of four is
+unmapped.
 
 =======  ===============  ======  ============  ===============================================
 Offset   Name             Access  Reset         Fields
@@ -265,10 +277,13 @@ Offset   Name             Access  Reset         Fields
 
 Every register but the table keeps its value through ``rst_ring_n`` and
 ``rst_media_n`` and resets with ``rst_core_n``. The counters wrap at
-2\ :sup:`32`. TBL_CMD = 1 loads the word at TBL_INDEX into TBL_DATA, and
+2\ :sup:`32`. Completions in the flush after a core reset are not counted.
+TBL_CMD = 1 loads the word at TBL_INDEX into TBL_DATA, and
 TBL_CMD = 2 writes TBL_DATA into it. Each is answered once done. TBL_CMD = 3
-is answered at once, and the initialization then runs for 2,048 core cycles
-with STATUS[9] set. The table word layout and its use are given in the
+is answered at once. The initialization starts when the remap pass in
+progress has ended and runs for 2,048 core cycles, and STATUS[9] is set from
+the command to its end. Only bits [1:0] of TBL_CMD are decoded, and 0 does
+nothing. TBL_CMD reads 0. The table word layout and its use are given in the
 specification, section 4.
 
 6 Timing Budgets

@@ -130,10 +130,13 @@ Pipeline       line in L hits the entry selected in its cycle; last line of a
 The message model leaves out the pipeline timing, the credit counter, the
 timer values, ring accesses to the table other than their effect on COUNT,
 the table initialization, more than one region, and data on all but one
-line. Its unit is one block, not eight. Each flush, reset and completion
-crossing is a separate step with an arbitrary delay, so every order between
-crossings is covered, but Gray coding and synchronizer depths are not. The
-minimum reset lengths are taken as met (section 5, decision 5).
+line. Its unit is one block, not eight. The device takes a command in the
+step in which the media side offers it, so a command on offer when
+``rst_core_n`` falls appears there as one taken before the reset. Each
+flush, reset and completion crossing is a separate step with an arbitrary
+delay, so every order between crossings is covered, but Gray coding and
+synchronizer depths are not. The minimum reset lengths are taken as met
+(section 5, decision 5).
 
 The pipeline model leaves out the remap translation, copies, resets and the
 media side. The media is one word per block, written when a drain read has
@@ -197,10 +200,12 @@ each is a candidate for the specification text.
    no place in the sum. A count one cycle behind fails (case MC3).
 3. The reservation register is loaded when stage L allocates and also while
    it holds no entry (case MC4).
-4. The media side stops using the core's pointers and counts at once while
-   it sees ``rst_core_n`` asserted, not only once it sees ``flush_req``,
-   because after a core reset the core's pointers can reach the media side
-   before ``flush_req`` does.
+4. The media side takes no new command from the command FIFO while it sees
+   ``rst_core_n`` asserted, not only once it sees ``flush_req``, because
+   after a core reset the core's pointers can reach the media side before
+   ``flush_req`` does. It sees the reset through its own synchronizer,
+   asserted as ``rst_core_n`` falls. A command already on offer stays on
+   offer until the device takes it, and the flush waits for it.
 5. Each minimum reset length covers the synchronizers of the flush
    handshake: at the end of ``rst_core_n`` the media side has seen
    ``flush_req`` high, and before the core sees the end of ``rst_media_n``

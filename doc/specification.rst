@@ -108,8 +108,9 @@ together, by a four-phase flush handshake owned by the core.
    raises ``flush_req``. The pointers that it publishes to the media side
    keep their value until ``flush_req`` falls and are zeroed then, because a
    running media side would read an earlier jump as new data.
-2. The media side, out of reset and seeing ``flush_req``, finishes a write
-   burst that it has started, drops the beats of every read still
+2. The media side, out of reset and seeing ``flush_req``, takes no new
+   command, waits for the device to take a command on offer, finishes the
+   write bursts that it has started, drops the beats of every read still
    outstanding on the media bus, zeroes its pointers and counts, and raises
    ``flush_ack``.
 3. The core, out of reset and seeing ``flush_ack``, lowers ``flush_req``.
@@ -123,9 +124,15 @@ A reset of either side during the handshake restarts it from step 1, because
 -------------------------------
 
 ``rst_core_n`` alone discards every pending entry, the replay queue, the
-merge engine's state and the drain read. The media side finishes a write burst
-that it has started (it starts one only with all 16 beats present), drops the
-beats of every outstanding read as they arrive, and acknowledges the flush.
+merge engine's state and the drain read. The media side sees the reset
+through its own synchronizer, asserted as ``rst_core_n`` falls. After the
+first ``clk_media`` edge that follows the fall, it takes no new command from
+the command FIFO until the flush has ended, because the core's pointers can
+reach it before ``flush_req`` does and a slot that they cover at the reset
+edge need not hold its command. It then waits for the device to take a
+command on offer, finishes the write bursts that it has started (it starts
+one only with all 16 beats present), drops the beats of every outstanding
+read as they arrive, and acknowledges the flush.
 The remap table is an SRAM and keeps its contents, and no register write
 happens to it. Credits are returned only after the flush has completed and
 ``CTRL.ENABLE`` has been written to 1 again over the ring. The host's credit
@@ -508,8 +515,12 @@ word is captured in flops beside the macro's outputs and translated) and
 write back (COUNT for a drain; nothing for a merge read). The command or
 commands go to the replay queue at the end of the write-back cycle. Ring
 accesses to the table and the pointer commit of a copy take the same
-pipeline between requests. A commit goes first. A copy that completes while
-the identity initialization runs is committed after it.
+pipeline between requests, and the identity initialization holds the macro
+for its whole run. When the pipeline is idle, the unit starts the first of
+the following that is waiting: the initialization, a commit, the request
+parked behind the copy, a ring access, and the drain selector's candidate.
+A ring access waits while a request is parked, until the commit and the
+parked request have run.
 
 4.5 Initialization
 ------------------
@@ -518,9 +529,13 @@ The table is written only by drains, copy commits and the ring. A reset
 leaves it as it is, so data drained before a core reset stays readable at
 its address. After power-up, software writes ``TBL_CMD`` = 3, which writes
 the identity word {REGION = ``r``, STATE = 0, COUNT = 0} into every word
-``r``, one word per cycle, before any traffic. While it runs, selection
-stops, credits are withheld and the ring node answers BUSY. Running it with
-blocks already on the media moves their mapping.
+``r``, one word per cycle, before any traffic. It starts at the first idle
+cycle of the remap pipeline after the command. From the command until it
+ends, selection stops, credits are withheld and the ring node answers BUSY.
+Running it with blocks already on the media moves their mapping. The commit
+of a copy pending when it starts follows it and replaces the STATE field of
+the initialized word only, and a request parked behind the copy then runs
+with the new STATE.
 
 5 Media Port
 ============
@@ -694,20 +709,22 @@ Every core-domain unit takes ``clk_core`` and the synchronized core reset
 ``$clog2(ENTRIES)``. A pulse is one core cycle long. The reset and flush
 signals from ``wpq_reset_ctrl`` are given in the following table.
 
-=====================  ========  ==============================================================
-Signal                 Domain    Meaning
-=====================  ========  ==============================================================
-``rst_core``           core      core reset, released two edges after ``rst_core_n`` rises
-``rst_media``          media     media reset, released two edges after ``rst_media_n`` rises
-``rst_ring``           ring      ring reset, released two edges after ``rst_ring_n`` rises
-``media_rst_seen``     core      ``rst_media_n`` asserted, as seen in the core
-``ring_rst_seen``      core      ``rst_ring_n`` asserted, as seen in the core
-``core_flush``         core      the core is in a flush (section 2.2)
-``core_reset_flush``   core      the flush was started by a core reset (held to its end)
-``flush_done``         core      pulse in the cycle that the core leaves a flush
-``flush_req``          core      handshake request to the media side
-``flush_ack``          media     handshake acknowledge from the media side
-=====================  ========  ==============================================================
+=========================  ========  ==============================================================
+Signal                     Domain    Meaning
+=========================  ========  ==============================================================
+``rst_core``               core      core reset, released two edges after ``rst_core_n`` rises
+``rst_media``              media     media reset, released two edges after ``rst_media_n`` rises
+``rst_ring``               ring      ring reset, released two edges after ``rst_ring_n`` rises
+``media_rst_seen``         core      ``rst_media_n`` asserted, as seen in the core
+``ring_rst_seen``          core      ``rst_ring_n`` asserted, as seen in the core
+``core_rst_seen``          ring      ``rst_core_n`` asserted, as seen in the ring node
+``core_rst_seen_media``    media     ``rst_core_n`` asserted, as seen in the media side
+``core_flush``             core      the core is in a flush (section 2.2)
+``core_reset_flush``       core      the flush was started by a core reset (held to its end)
+``flush_done``             core      pulse in the cycle that the core leaves a flush
+``flush_req``              core      handshake request to the media side
+``flush_ack``              media     handshake acknowledge from the media side
+=========================  ========  ==============================================================
 
 The connections between the core-domain units are given in the following
 table.
