@@ -24,12 +24,12 @@ hooks = $(if $(FLOW_HOOKS),$(wildcard $(addprefix $(FLOW_HOOKS)/,$(1))))
 export FLOW_HOOKS
 
 include flow/views.mk
-include eco/eco1.mk
+include eco/eco2.mk
 include grade/f1100.mk
 
 PYTHON_EXE ?= python3
 
-.PHONY: flow floorplan pdn place grt cts route eco final gds check-floorplan scan-flush scan-flush-placed eco1-scan-flush fourstate unit-benches ordering-cover test signoff targets model clean FORCE
+.PHONY: flow floorplan pdn place grt cts route eco final gds check-floorplan scan-flush scan-flush-placed fourstate unit-benches ordering-cover test signoff targets model clean FORCE
 
 flow: gds
 
@@ -151,26 +151,22 @@ scan-flush-placed: $(DESIGN_DIR)/3_place.odb
 scan-flush: $(DESIGN_DIR)/final.odb
 	sh tests/scan_flush.sh $(DESIGN_DIR)/final.v $(DESIGN_DIR)/reports/scan_chains.rpt final
 
-# Release 1.1: chain 9 with the ring output flops, 89 long
-eco1-scan-flush: $(ECO1_DIR)/final.odb
-	sh tests/scan_flush.sh $(ECO1_DIR)/final.v $(ECO1_DIR)/reports/scan_chains.rpt eco1_final
-
 test:
-	signoff run $(SIGNOFF) -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff_ci
-	$(MAKE) eco1-synth
-	signoff run $(SIGNOFF_ECO1) -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff_eco1_ci
-	signoff run $(SIGNOFF_ECO1) -j $(THREADS) --early $(ECO1_SYNTH) --out build/signoff_eco1_early
+	$(MAKE) eco2-synth
+	signoff run $(SIGNOFF_ECO2) -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff_eco2_ci
+	signoff run $(SIGNOFF_ECO2) -j $(THREADS) --early $(ECO2_SYNTH) --out build/signoff_eco2_early
 	$(MAKE) f1100-synth
 	signoff run $(SIGNOFF_F1100) -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff_f1100_ci
 	signoff run $(SIGNOFF_F1100) -j $(THREADS) --early $(F1100_SYNTH) --out build/signoff_f1100_early
-	$(MAKE) fourstate
-	$(MAKE) unit-benches
+	$(MAKE) eco2-fourstate
+	$(MAKE) eco2-unit-benches
+	$(MAKE) repair-faults
 	$(MAKE) f1100-fourstate
 	$(MAKE) f1100-unit-benches
-	$(MAKE) place
-	signoff run $(SIGNOFF) -j $(THREADS) --early $(DESIGN_DIR)/3_place.odb --out build/signoff_early
-	$(MAKE) check-floorplan
-	$(MAKE) scan-flush-placed
+	$(MAKE) eco2-place
+	signoff run $(SIGNOFF_ECO2) -j $(THREADS) --early $(ECO2_DIR)/3_place.odb --out build/signoff_eco2_placed
+	$(MAKE) eco2-check-floorplan
+	$(MAKE) eco2-scan-flush-placed
 
 fourstate:
 	sh tests/fourstate.sh
@@ -180,6 +176,8 @@ fourstate:
 unit-benches:
 	sh tests/unit_bench.sh remap_cycle
 	sh tests/unit_bench.sh event_count
+	sh tests/unit_bench.sh remap_init
+	sh tests/core_reset_offer.sh
 
 # Merge ordering cases reached by the ordering run, outside CI
 ordering-cover:
@@ -205,26 +203,9 @@ check-faults: $(DESIGN_DIR)/5_cts.odb
 	sh tests/scan_break.sh $(DESIGN_DIR)/3_place.v $(DESIGN_DIR)/reports/scan_chains.rpt 5 skip
 	! sh tests/scan_flush.sh build/scan/broken.v $(DESIGN_DIR)/reports/scan_chains.rpt broken
 
-# The full sign-off run on both releases' final layouts, then the project's
-# own checks: release 1.0 from its RTL, then release 1.1 as the ECO on
-# release 1.0's final database. Every part runs, and the target fails if
-# any part failed.
-SIGNOFF_ECO1 ?= signoff/wpq_slice_eco1.toml
-
-signoff: $(DESIGN_DIR)/final.gds
-	@status=0; \
-	$(MAKE) eco1-gds || status=1; \
-	$(MAKE) views || status=1; \
-	$(MAKE) check-views || status=1; \
-	$(MAKE) eco1-views || status=1; \
-	$(MAKE) eco1-check-views || status=1; \
-	signoff run $(SIGNOFF) -j $(THREADS) --out build/signoff || status=1; \
-	signoff run $(SIGNOFF_ECO1) -j $(THREADS) --out build/signoff_eco1 || status=1; \
-	$(MAKE) targets || status=1; \
-	$(MAKE) eco1-targets || status=1; \
-	$(MAKE) scan-flush || status=1; \
-	$(MAKE) eco1-scan-flush || status=1; \
-	exit $$status
+# The full sign-off of release 1.1.1: its layout, views and their checks,
+# the sign-off run, the own target checks and the scan flush
+signoff: eco2-signoff
 
 # Protocol models, run outside CI
 model:
