@@ -364,41 +364,30 @@ review or a failing test.
 ## Use
 
 The tools needed are those installed on the build machine: `signoff` (the
-project's sign-off command, configured in `signoff/wpq_slice.toml` for
-release 1.0, `signoff/wpq_slice_eco1.toml` for release 1.1 and
-`signoff/wpq_slice_f1100.toml` for the 1.1 GHz grade), Yosys
+project's sign-off command, configured in `signoff/wpq_slice_eco2.toml` for
+release 1.1.1 and `signoff/wpq_slice_f1100.toml` for the 1.1 GHz grade;
+`signoff/wpq_slice.toml` and `signoff/wpq_slice_eco1.toml` are releases
+1.0's and 1.1's, which run at commits 80aad61 and a90869d), Yosys
 with read_slang, OpenROAD, Verilator, Icarus Verilog, KLayout, GNU make and
 GNU patch.
 `make model` also needs Debian's `rumur`.
 
 | Command | What it does |
 |---|---|
-| `make test` | the test command: sign-off's lock, design, bench, coverage and mutants of all three levels; the early sign-off runs of the ECO and the grade on their netlists; the four-state run and the unit benches on the base RTL and on the grade's; the flow through placement; the early sign-off run of release 1.0; the floorplan check; the scan flush on the placed netlist |
-| `make synth` | synthesis to `build/synth/wpq_slice.synth.v` |
-| `make place` | floorplan, power grid, placement with the scan-flop swap |
-| `make grt` | global route at placement, with the congestion map and bank-channel count |
-| `make cts` | clock trunks, taps and tree, tap balance, macro clocks hung by plan, repair at SS and FF |
-| `make route` | global route with antenna and timing repair, then detailed route |
-| `make eco` | repair on the routed database in both modes, and the router again on the touched nets |
-| `make final` | fill, final database, DEF, netlist, parasitics and reports |
-| `make gds` | stream-out with KLayout to `build/wpq_slice/final.gds` |
-| `make views` | the hand-off views into `build/views`, the small ones copied to `views/` |
-| `make check-views` | the views read back, and the models held to flat timing |
-| `make signoff` | everything from the committed files, release 1.0 and then the ECO of release 1.1, the views of both and their checks, the full `signoff run` of both levels, the own target checks and the scan flush of both (outside CI) |
-| `make eco1-src` | the patched copy of the RTL, bench and constraints in `build/eco1/src` |
-| `make eco1-synth` | synthesis of the patched copy to `build/eco1/synth/wpq_slice.synth.v` |
-| `make eco1-gds` | the ECO stages on release 1.0's final database (start, cones, stitch, route, swap, final), to `build/wpq_slice_eco1/final.gds` |
-| `make eco1-views`, `make eco1-check-views` | release 1.1's views into `build/eco1/views`, the small ones copied to `views/wpq_slice_eco1/`, and their checks with the ring-arc check and the pins against release 1.0's |
-| `make eco1-targets`, `make eco1-scan-flush` | the own target checks and the scan flush on the ECO database |
-| `make eco1-pictures` | the floorplan picture and the ring-strip picture of the ECO's final database, into its reports |
+| `make test` | the test command: sign-off's lock, design, bench, coverage and mutants of release 1.1.1 and of the grade; the early sign-off runs of both on their netlists; the four-state run, the unit benches (with `remap_init`) and the slice bench `core_reset_offer` on release 1.1.1's copy and on the grade's; the repair faults; release 1.1.1's flow through placement with its early sign-off run, the floorplan check and the scan flush on the placed netlist |
+| `make eco2-src`, `make eco2-synth` | release 1.1.1's patched copy (the base RTL with `eco/patches`) in `build/eco2/src`, and its synthesis |
+| `make eco2-place`, `eco2-cts`, `eco2-global`, `eco2-route`, `eco2-eco`, `eco2-final`, `eco2-gds` | the base flow's stages on release 1.1.1, in `build/wpq_slice_eco2` (floorplan, power grid, placement with the scan-flop swap; clock trunks, taps and tree with repair at SS and FF; global route with repair; detailed route; repair on the routed database in both modes; fill, final database, netlist and parasitics; stream-out with KLayout) |
+| `make eco2-views`, `make eco2-check-views` | release 1.1.1's views into `build/eco2/views`, the small ones copied to `views/wpq_slice_eco2/`, and their checks with the ring-arc check and the abstract against release 1.1's |
+| `make eco2-targets`, `make eco2-scan-flush`, `make eco2-fourstate`, `make eco2-unit-benches` | the own checks of release 1.1.1 |
+| `make repair-faults` | the repair benches on the copy with each repair reverted (`tests/cases/repairs`), where each must fail |
+| `make signoff` | everything from the committed files for release 1.1.1: its layout, views and their checks, the full `signoff run`, the own target checks and the scan flush (outside CI) |
 | `make f1100-src`, `make f1100-synth` | the grade's patched copy in `build/f1100/src` and its synthesis at 909 ps |
 | `make f1100-place`, `f1100-cts`, `f1100-global`, `f1100-route`, `f1100-eco`, `f1100-final`, `f1100-gds` | the base flow's stages on the grade, in `build/wpq_slice_f1100` |
 | `make f1100-endpoints` | failing endpoints at SS by unit and start point, every macro pin's worst setup, host-input hold buffers and threshold shares, on the grade's placed, tree and global-route databases |
 | `make f1100-views`, `make f1100-check-views` | the grade's views into `build/f1100/views`, the small ones copied to `views/wpq_slice_f1100/`, and their checks with the ring-arc check and the abstract against release 1.1's |
 | `make f1100-targets`, `make f1100-scan-flush`, `make f1100-fourstate`, `make f1100-unit-benches` | the own checks of the grade |
 | `make f1100-signoff` | the grade's chain through its views, `signoff run`, own checks and scan flush |
-| `make targets` | the own target checks on the final database |
-| `make scan-flush` | the scan shift through all ten chains on the final netlist |
+| `make synth`, `make place` ... `make gds`, `make views`, `make targets`, `make scan-flush` | the base flow's stages and checks on the base RTL alone, in `build/wpq_slice`; the levels above run them on their own copies |
 | `make check-faults` | each own check run on a bad input, where it must fail |
 | `make model` | the Murphi models (outside CI) |
 | `make fourstate` | the four-state Icarus run |
