@@ -79,7 +79,10 @@ CTS_INPUTS       := flow/platform.tcl flow/constraints.tcl flow/cts.tcl flow/clo
 GLOBAL_INPUTS    := flow/platform.tcl flow/constraints.tcl flow/modes.tcl flow/hold_trim.tcl flow/global_route.tcl flow/clock_report.tcl $(call hooks,repair_cells.tcl) $(SDC_FILES) $(SHIFT_SDC) $(DESIGN_DIR)/5_cts.odb
 DETAIL_INPUTS    := flow/platform.tcl flow/detail_route.tcl $(DESIGN_DIR)/6_grt.odb
 ECO_INPUTS       := flow/platform.tcl flow/constraints.tcl flow/modes.tcl flow/hold_trim.tcl flow/eco.tcl flow/offset_trim.tcl scripts/check_targets/offsets.tcl $(call hooks,repair_cells.tcl offset_early.tcl) $(SDC_FILES) $(SHIFT_SDC) $(DESIGN_DIR)/6_route.odb
-FINAL_INPUTS     := flow/platform.tcl flow/constraints.tcl flow/final.tcl $(SDC_FILES) $(DESIGN_DIR)/6_eco.odb
+# The database that the final stage reads, the ECO stage's unless a level
+# adds a stage after it
+ECO_RESULT       ?= $(DESIGN_DIR)/6_eco.odb
+FINAL_INPUTS     := flow/platform.tcl flow/constraints.tcl flow/final.tcl $(SDC_FILES) $(ECO_RESULT)
 GDS_INPUTS       := flow/gds.py $(DESIGN_DIR)/final.def
 
 $(DESIGN_DIR)/1_floorplan.sha: $(NETLIST) FORCE
@@ -127,8 +130,9 @@ $(DESIGN_DIR)/6_eco.odb: $(DESIGN_DIR)/6_eco.sha
 	$(call run_stage,eco)
 
 # Fill, the final database and DEF, and the parasitics of both corners
-$(DESIGN_DIR)/final.sha: $(DESIGN_DIR)/6_eco.odb FORCE
+$(DESIGN_DIR)/final.sha: $(ECO_RESULT) FORCE
 	$(call stamp,$(FINAL_INPUTS))
+$(DESIGN_DIR)/final.odb: export FINAL_DB := $(ECO_RESULT)
 $(DESIGN_DIR)/final.odb: $(DESIGN_DIR)/final.sha
 	$(call run_stage,final)
 

@@ -42,7 +42,7 @@ eco2-src:
 # The base flow's rules on the level's netlist, constraints and folder
 ECO2_MAKE = $(MAKE) DESIGN_DIR=$(ECO2_DIR) NETLIST=$(ECO2_SYNTH) SYNTH_DIR=$(ECO2_BUILD)/synth \
   SYNTH_RTL="$$(python3 -c 'import json; print(" ".join(json.load(open("$(ECO2_SRC)/design.json"))["files"]))')" \
-  SDC_FILES=$(ECO2_FUNC_SDC) SHIFT_SDC=$(ECO2_SHIFT_SDC) FLOW_HOOKS=
+  SDC_FILES=$(ECO2_FUNC_SDC) SHIFT_SDC=$(ECO2_SHIFT_SDC) FLOW_HOOKS= ECO_RESULT=$(ECO2_DIR)/6_trim.odb
 
 eco2-synth: eco2-src
 	$(ECO2_MAKE) synth
@@ -50,6 +50,21 @@ eco2-synth: eco2-src
 eco2-floorplan eco2-place eco2-grt eco2-cts eco2-route eco2-eco eco2-final eco2-gds \
 eco2-check-floorplan eco2-scan-flush-placed eco2-scan-flush: eco2-src
 	$(ECO2_MAKE) $(subst eco2-,,$@)
+
+# Delay buffers ahead of the macro clock pins that the ECO stage's offset
+# trim left more than 8 ps early, and hold repair again, on the routed
+# database
+$(ECO2_DIR)/6_trim.sha: $(ECO2_DIR)/6_eco.odb FORCE
+	$(call stamp,flow/platform.tcl flow/modes.tcl flow/constraints.tcl eco/eco2_trim.tcl scripts/check_targets/offsets.tcl $(ECO2_FUNC_SDC) $(ECO2_DIR)/6_eco.odb)
+$(ECO2_DIR)/6_trim.odb: $(ECO2_DIR)/6_trim.sha
+	@mkdir -p $(ECO2_DIR)/logs
+	@start=$$(date +%s); \
+	DESIGN_DIR=$(ECO2_DIR) SDC_FILES=$(ECO2_FUNC_SDC) SHIFT_SDC=$(ECO2_SHIFT_SDC) THREADS=$(THREADS) \
+	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit eco/eco2_trim.tcl 2>&1 | tee $(ECO2_DIR)/logs/6_trim.log; \
+	status=$$?; \
+	echo "$(@F) $$(( $$(date +%s) - start )) s at $(THREADS) threads" >> $(ECO2_DIR)/reports/runtime.rpt; \
+	if [ $$status -ne 0 ]; then rm -f $@; fi; \
+	exit $$status
 
 # The global route stage's database, 6_grt.odb
 eco2-global: eco2-src

@@ -2,7 +2,7 @@
 # final.tcl   fill, final database, parasitics and reports
 # ============================================================================
 
-read_db $::env(DESIGN_DIR)/6_eco.odb
+read_db $::env(FINAL_DB)
 source [file join [file dirname [info script]] platform.tcl]
 
 set reports $::env(DESIGN_DIR)/reports

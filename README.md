@@ -12,6 +12,55 @@ port. It is implemented flat on ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C), with
 
 ## Status
 
+### Release 1.1.1, the repairs of release 1.1 (in progress)
+
+Release 1.1.1 is release 1.1 with three faults of its RTL mended, with
+release 1.1's pins, pin order, die and abstract:
+
+- `TBL_CMD` = 3 starts the table initialization at once, ahead of a
+  pending copy commit and of the request parked behind the copy, which
+  then run after it (specification 4.4 and 4.5). Before, the commit and
+  the parked drain went first, and the initialization wrote STATE 0 over
+  the commit, so a later merge read of the block came from the wrong unit.
+- The media side sees `rst_core_n` through a synchronizer of its own
+  (asynchronous assertion) and takes no command from the command FIFO
+  while it sees it (specification 2.3; model-checking record, decision
+  4). Before, it went on popping until `flush_req` arrived, so commands
+  were first offered several `clk_media` edges after the fall, and a
+  command FIFO slot that the published write pointer covered at the reset
+  edge could hold a stale command, since the slot's enable and the
+  pointer take the reset on different paths.
+
+Each repair has a bench that fails with the repair reverted and passes
+with it: the unit bench `remap_init` and the slice bench
+`core_reset_offer` (`make test` runs both, and `make repair-faults` runs
+each on a copy with its repair reverted). The repairs are in the base RTL,
+so the grade's source carries them too.
+
+It is a new layout, level `wpq_slice_eco2` (`signoff/wpq_slice_eco2.toml`
+with the locked `signoff/wpq_slice_eco2.limits.toml`), built by the base
+flow from the patched copy (the base RTL with `eco/patches`) in
+`build/wpq_slice_eco2` (`eco/eco2.mk`), with one stage of its own after
+the ECO stage (`eco/eco2_trim.tcl`). Release 1.1's ECO stages
+(`eco/eco1.mk` and the scripts in `eco/`) are not part of the build or
+CI any more, and run at commit a90869d, as release 1.0's level runs at
+commit 80aad61.
+
+Run rp1 (commit 2fcab44's tree, in the working checkout at twelve
+threads) took the level to GDS: 0 global-route overflow, setup +19.7 ps
+and hold +10.2 ps at the global-route estimate, 0 router markers after the
+detailed route (54 min) and the ECO stage (39 min). Its sign-off timing
+(`--only slack,clocks,electrical`) read setup +10.2 ps at SS and one hold
+miss, `u_ingress.w_data[86]` to `u_ingress.t_data[69]` SI, -1.6, -10.7 and
+-13.6 ps at SS, TT and FF in both modes, left by the ECO stage's route;
+clocks and electrical pass. The own clock-tree check passed insertion
+(313.8 ps at SS) and skew (34.4 ps at SS, 34.8 ps at FF) but failed one
+offset: `u_bank3.u_low` at -59.3 ps against -40 +- 15 ps, after the ECO
+stage's trim took out a delay buffer that drove a long run to the macro.
+The stage `eco/eco2_trim.tcl` puts a delay buffer ahead of that pin and
+repairs hold again on the routed database. Its result, the views, the
+full sign-off run and the own checks are not in yet.
+
 ### Release 1.2, the 1.1 GHz grade (in progress)
 
 Release 1.2 is a faster grade of release 1.1: `clk_core` at 1.1 GHz
