@@ -505,3 +505,75 @@ File                        Size (bytes)  SHA-256
 ``wpq_slice_shift.sdc``            7,820  e5c587c2ed832fcc3746ef2f670dfb549395cad47a72ed8cdc9e94b4fc3d7685
 ``wpq_slice.pins.csv``            56,306  6c37686dae99db1b50cbd93754458b88d65eae82cf3d223eca05f5196bfaa08e
 ==========================  ============  ==================================================================
+
+8 Release 1.1.1
+===============
+
+8.1 What Changes
+----------------
+
+Release 1.1.1 mends two behaviours of release 1.1 and keeps its ring
+outputs, pins, pin order, outline, port budgets and power grid. Both are
+inside the block, and the integrator sees them at the ports as follows.
+
+* ``TBL_CMD`` = 3 starts the table initialization at the first idle cycle
+  of the remap pipeline, even while a copy is pending or a drain is parked
+  behind it. The initialization takes 2,048 core cycles, and the commit of
+  the copy and the parked drain follow it. Software that writes
+  ``TBL_CMD`` = 3 only after power-up sees no difference.
+* The media side sees ``rst_core_n`` through a synchronizer of its own,
+  asserted as the pin falls, and offers no new command after the first
+  ``clk_media`` edge that follows the fall until the flush has ended. A
+  command on offer at the fall stays on offer until the device takes it.
+  The reset's minimum asserted length is unchanged (section 3.5).
+
+Release 1.1.1 is a new layout of the repaired RTL through the base flow,
+not an ECO of release 1.1, so every figure of the clock tree, the budgets'
+reference registers and the models is its own. The abstract has release
+1.1's pins and outline byte for byte (``wpq_slice.pins.csv`` is equal),
+and differs only in the obstruction rectangles of the implant layers,
+which reach y = 260.213 um instead of 260.177 um. Its sign-off
+configuration is ``signoff/wpq_slice_eco2.toml`` and its views are
+committed under ``views/wpq_slice_eco2/``.
+
+8.2 Clocks and Offsets
+----------------------
+
+The ``clk_core`` tree of release 1.1.1, read by the own clock-tree check on
+the final database with its extracted parasitics, is given in the
+following table.
+
+============================  ================  ================
+Figure                        SS                FF
+============================  ================  ================
+``clk_core`` insertion        313.8 ps          203.2 ps
+``clk_core`` skew             34.4 ps           34.6 ps
+scheduled offsets (16)        -38.5 to -53.0    -22.8 to -47.6
+============================  ================  ================
+
+Every offset lies within 15 ps of its -40 ps target at SS. The trim stage
+after the ECO stage put one delay buffer ahead of ``u_bank3.u_low``'s clock
+buffer, which the ECO stage's trim had left at -59.3 ps.
+
+8.3 Views
+---------
+
+The sizes and checksums of release 1.1.1's views, written by ``make
+eco2-views`` from the final database of run rp1, are given in the
+following table. The GDS and the SPEF carry the date of the run that
+wrote them.
+
+==========================  ============  ==================================================================
+File                        Size (bytes)  SHA-256
+==========================  ============  ==================================================================
+``wpq_slice.gds``            118,915,082  3e9c0342716093eefdb2c8108fbf9bbe24ae3138b8ac2be4b865dc59256f6d14
+``wpq_slice.v``               29,778,503  19b9441dadc017f6709d860294abd71c1a4a6675d2ab0941806c66e4e2d35b82
+``wpq_slice.spef``           114,401,069  ae2d69d73caf9eedb12b3959488b8cad7d637d9b0b453cf703b3313631c7abb9
+``wpq_slice.lef``                146,856  3dc79cec9a4b63295a2b1eb34eb295f220328a8df1ef055b64481b040d7fe64d
+``wpq_slice_SS.lib``             612,450  3234e2326a0401cb821859393a674a384c2e6ec37001599a3c276857822425f9
+``wpq_slice_TT.lib``             612,013  86ff771bc37d86f448f30d4536c3624e3691e8eb505c242a81ceed214f462fad
+``wpq_slice_FF.lib``             611,290  f9aca331e71b07352e81f78537b2e3531e28c84a2167429ff286226eacde93b1
+``wpq_slice_func.sdc``             8,399  9bc08c38f3fc2bc2dc8b4607eb3c708782216b7b895780b5036b42179c167742
+``wpq_slice_shift.sdc``            7,814  cf9c67572d0bdd7b602f03acc36e760b3df2e7692042d0f74cccc804f7a82dd1
+``wpq_slice.pins.csv``            56,306  6c37686dae99db1b50cbd93754458b88d65eae82cf3d223eca05f5196bfaa08e
+==========================  ============  ==================================================================

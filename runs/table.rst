@@ -39,6 +39,9 @@ f02    (text)    routed      -19.4       -0.021      +5.0       0         --    
 f04    fa56f35   global rte  +31.0       0           +10.2      --        --     clk_core 359 / 40 ps
 f05a   573e764   global rte  +30.4       0           +8.7       0         --     clk_core 335 / 50 ps
 f05    573e764   routed      -31.1       -0.031      -2.3       0         0      7,298 final
+rp1a   e4b8ce5   global rte  +19.7       0           +10.2      0         --     clk_core 317 / 29 ps
+rp1e   e4b8ce5   ECO         +13.4       0           -13.6      0         0      --
+rp1    f844771   release     +11.3       0           +5.0       0         0      7,275 final
 =====  ========  ==========  ==========  ==========  =========  ========  =====  ===================
 
 WNS and TNS are those of ``clk_core`` at placement up to r05; r05's global-route
@@ -136,3 +139,11 @@ Run f05 takes run f05a on to GDS (record "Run f05: the Grade's Second Full
 Pass"). Its figures are those of its sign-off run (setup at SS and hold at
 FF in the func mode; DRC counts the judged markers); the area is the final
 standard-cell area.
+
+Run rp1 builds release 1.1.1 from its netlist to GDS (record "Run rp1:
+Release 1.1.1 from Its Netlist"). Row rp1a gives the global-route stage's
+own figures, with the latest ``clk_core`` arrival at SS and the spread of
+the registers' arrivals in the area column, and row rp1e the ECO stage's
+own figures on its extraction (hold at FF). Row rp1 gives its sign-off
+run's figures after the trim stage (setup at SS and hold at FF in the func
+mode) and the final standard-cell area.

@@ -8,14 +8,15 @@ start-gap wear-levelling table, and writes whole blocks to a 128-bit media
 port. It is implemented flat on ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C), with
 13 SRAM macros and three asynchronous clocks.
 
-![final layout, run r09e, drawn the same by run rel1](runs/r09_layout.png)
+![final layout of release 1.1.1, run rp1](runs/rp1_layout.png)
 
 ## Status
 
-### Release 1.1.1, the repairs of release 1.1 (in progress)
+### Release 1.1.1, the repairs of release 1.1
 
-Release 1.1.1 is release 1.1 with three faults of its RTL mended, with
-release 1.1's pins, pin order, die and abstract:
+Release 1.1.1 is release 1.1 with three faults of its RTL mended by two
+repairs, with release 1.1's pins, pin order and die (its abstract differs
+from release 1.1's only in the implant obstructions):
 
 - `TBL_CMD` = 3 starts the table initialization at once, ahead of a
   pending copy commit and of the request parked behind the copy, which
@@ -46,20 +47,43 @@ the ECO stage (`eco/eco2_trim.tcl`). Release 1.1's ECO stages
 CI any more, and run at commit a90869d, as release 1.0's level runs at
 commit 80aad61.
 
-Run rp1 (commit 2fcab44's tree, in the working checkout at twelve
-threads) took the level to GDS: 0 global-route overflow, setup +19.7 ps
-and hold +10.2 ps at the global-route estimate, 0 router markers after the
-detailed route (54 min) and the ECO stage (39 min). Its sign-off timing
-(`--only slack,clocks,electrical`) read setup +10.2 ps at SS and one hold
-miss, `u_ingress.w_data[86]` to `u_ingress.t_data[69]` SI, -1.6, -10.7 and
--13.6 ps at SS, TT and FF in both modes, left by the ECO stage's route;
-clocks and electrical pass. The own clock-tree check passed insertion
-(313.8 ps at SS) and skew (34.4 ps at SS, 34.8 ps at FF) but failed one
-offset: `u_bank3.u_low` at -59.3 ps against -40 +- 15 ps, after the ECO
-stage's trim took out a delay buffer that drove a long run to the macro.
-The stage `eco/eco2_trim.tcl` puts a delay buffer ahead of that pin and
-repairs hold again on the routed database. Its result, the views, the
-full sign-off run and the own checks are not in yet.
+Release 1.1.1 is signed off by `SIGNOFF PASS`, from run rp1 (record
+`runs/rp1_repair_layout.rst`; commit f844771's flow, in the working
+checkout at twelve threads, not from a clean checkout):
+
+- `signoff run signoff/wpq_slice_eco2.toml --record`: `SIGNOFF PASS
+  wpq_slice_eco2: 30 passed; not applicable: frozen, antenna, levels,
+  record`, with lock, rebuilt views (8 of 8), equivalence, gate-level
+  simulation, LVS, DRC, routing, crossings, IR, power, bench (17 of 17),
+  coverage, mutants, clocks, SDC and the six faults passing; the record
+  check wrote the level's rows of `runs/signoff.csv`.
+- Worst slack (ps), the same in both modes for hold:
+
+  | Mode | Setup SS | Setup TT | Setup FF | Hold SS | Hold TT | Hold FF |
+  |---|---|---|---|---|---|---|
+  | func | +11.3 | +81.7 | +124.4 | +5.8 | +6.1 | +5.0 |
+  | shift | +340.9 | +521.6 | +619.7 | +5.8 | +6.1 | +5.0 |
+
+- IR drop 1.65% on VDD and 1.69% on VSS, power 96.45 mW at TT on the
+  workload run, 45,292 cells after synthesis and 52,836 in the final
+  database, 7,274.7 um2 of standard cells.
+- Own checks: utilization 53.93% placed, SLVT 1.97%, hold buffers 4.78%
+  of the standard-cell area (3,422 cells, 347.8 um2), `clk_core`
+  insertion 313.8 ps at SS and 203.2 ps at FF, skew 34.4 and 34.6 ps, all
+  16 offsets within 15 ps of -40 ps at SS (-38.5 to -53.0 ps), scan flush
+  of all ten chains (chain 9 at 89 flops); views: abstract with release
+  1.1's pins and outline, models within flat timing's margins, no ring
+  arc (integration notes 8).
+- The base flow left two misses after its ECO stage, which the trim stage
+  mends on the routed database: one hold path at -13.6 ps at FF left by
+  the ECO route, and the `u_bank3.u_low` clock pin at -59.3 ps after the
+  ECO stage's offset trim took out a delay buffer that drove a long run.
+
+Open for release 1.1.1: it has not been built with `make signoff` from a
+clean checkout (the test command on a clean clone of commit e4b8ce5
+rebuilt the same netlist and placement); hold is met with 5.0 ps at FF;
+the base ECO stage's offset trim can overshoot where the delay buffer it
+removes drives a long run, which the trim stage corrects after it.
 
 ### Release 1.2, the 1.1 GHz grade (in progress)
 
@@ -71,7 +95,8 @@ order, die and abstract, so that a controller whose host front end runs at
 level `wpq_slice_f1100` (`signoff/wpq_slice_f1100.toml`, with the locked
 `signoff/wpq_slice_f1100.limits.toml`), in its own folder
 `build/wpq_slice_f1100` with its own make targets (`grade/f1100.mk`). Its
-source is release 1.1's (the base RTL with `eco/patches`) with the
+source is release 1.1.1's (the base RTL, which holds the repairs, with
+`eco/patches`) with the
 grade's patches in `grade/f1100/patches`: the clock and budgets
 (`00_clock.patch`) and one RTL change, the remap table's inputs from flops
 beside the macro (`10_remap_address_register.patch`, called for by run
@@ -139,20 +164,16 @@ Open for the grade, each with its cause in run f05's record:
 - The grade's views are not committed, `runs/signoff.csv` has no row for
   it, and the integration notes have no section for it yet: they come from
   the release run.
-- Releases 1.0 and 1.1 have not been rebuilt from a clean checkout since
-  the base flow gained the grade's hook points; the base synthesis and
-  placement were checked byte for byte against release 1.0's databases.
-  Commit 573e764 rewrote the base clock trunk's runs (the base keeps every
-  run along x first, with the same arithmetic) and gave the ECO stage a
-  setup margin that the base leaves at 0. The base clock tree stage of
-  commit 1ce5f94, run at twelve threads on release 1.0's placement, wrote
-  a database byte for byte release 1.0's; the base ECO stage has not been
-  run again since.
+- The grade's source now carries release 1.1.1's repairs, since they are
+  in the base RTL; runs f01 to f05 were made before them, and the grade
+  has not been laid out with them. Its RTL runs pass with them (below).
 
-The grade's RTL runs pass on the patched copy: the sign-off groups lock,
-design, bench, coverage and mutants (drain 10.651 GB/s at 909 ps; the known
+The grade's RTL runs pass on the patched copy, repairs included: the
+sign-off groups lock, design, bench, coverage and mutants (the known
 `GAP_COUNT` bit 19 survivor), the early run on its netlist, the four-state
-run and both unit benches (`make test` runs them).
+run, the unit benches with `remap_init` and the slice bench
+`core_reset_offer` (`make test` runs them; test command on a clean clone
+of commit e4b8ce5).
 
 ### Release 1.1
 
@@ -333,6 +354,9 @@ review or a failing test.
 
 ### Closed
 
+- Release 1.1.1: the two repairs with their benches, each failing with
+  its repair reverted (`make repair-faults`), the new layout to GDS and
+  `signoff run --record` SIGNOFF PASS (run rp1).
 - Release 1.1: `make signoff` from a clean checkout with `build/` empty,
   both levels SIGNOFF PASS, and the ECO level's `signoff run --release`
   SIGNOFF PASS (run rel2); every slack figure at or above release 1.0's
