@@ -128,6 +128,11 @@ views' checks pass: the abstract's 889 ports and two supply pins as
 release 1.1's abstract has them, the three models within flat timing's
 margins, and no arc from a ring input to a ring output.
 
+``signoff run signoff/wpq_slice_eco2.toml -j 12 --release`` on the same
+build then read ``SIGNOFF PASS wpq_slice_eco2: 31 passed; not applicable:
+frozen, antenna, levels``, with ``release`` true, nothing left out and
+the record check comparing its 17 figures with ``runs/signoff.csv``.
+
 Layout picture: ``rp1_layout.png`` (the final stage's picture of the
 final database).
 

@@ -57,6 +57,10 @@ checkout at twelve threads, not from a clean checkout):
   simulation, LVS, DRC, routing, crossings, IR, power, bench (17 of 17),
   coverage, mutants, clocks, SDC and the six faults passing; the record
   check wrote the level's rows of `runs/signoff.csv`.
+- `signoff run signoff/wpq_slice_eco2.toml --release` on the same build:
+  `SIGNOFF PASS wpq_slice_eco2: 31 passed; not applicable: frozen,
+  antenna, levels`, with `release` true and no check left out, the
+  record check comparing its figures with `runs/signoff.csv` (17 of 17).
 - Worst slack (ps), the same in both modes for hold:
 
   | Mode | Setup SS | Setup TT | Setup FF | Hold SS | Hold TT | Hold FF |
@@ -356,7 +360,7 @@ review or a failing test.
 
 - Release 1.1.1: the two repairs with their benches, each failing with
   its repair reverted (`make repair-faults`), the new layout to GDS and
-  `signoff run --record` SIGNOFF PASS (run rp1).
+  `signoff run --record` and `--release` SIGNOFF PASS (run rp1).
 - Release 1.1: `make signoff` from a clean checkout with `build/` empty,
   both levels SIGNOFF PASS, and the ECO level's `signoff run --release`
   SIGNOFF PASS (run rel2); every slack figure at or above release 1.0's
