@@ -83,6 +83,10 @@ checkout at twelve threads, not from a clean checkout):
   the ECO route, and the `u_bank3.u_low` clock pin at -59.3 ps after the
   ECO stage's offset trim took out a delay buffer that drove a long run.
 
+The test command (`.ci/run`) passed on a clean clone of commit eb47917
+with an empty `HOME` at four threads (21 minutes, `ci: 6 passed, 0
+failed`); the commits after it change documents only.
+
 Open for release 1.1.1: it has not been built with `make signoff` from a
 clean checkout (the test command on a clean clone of commit e4b8ce5
 rebuilt the same netlist and placement); hold is met with 5.0 ps at FF;
