@@ -422,6 +422,16 @@ review or a failing test.
 
 ### Open
 
+- The repair benches' limits: `core_reset_offer` runs with a device that
+  is always ready, so a command on offer at the fall that the device holds
+  is not exercised (the check that no flush ends with beats or reads owed
+  stands in); its clock phases are fixed for each seed; simulation resets
+  every flop at one edge, so a slot and a pointer that see a core reset at
+  different edges are closed by the pop rule and not shown by a run.
+  `remap_init` is a unit bench of the remap unit, not a slice run. The
+  bench description in `tb/` (a locked file) has no row for either.
+- The grade (release 1.2) carries the repairs in its source and has not
+  been laid out with them.
 - The own utilization check of the ECO level reads release 1.0's placed
   database, since the ECO keeps that placement; the ECO's final database
   reads 55.47% against release 1.0's final 55.45%, and the 53% target is a
