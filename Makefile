@@ -182,6 +182,7 @@ unit-benches:
 	sh tests/unit_bench.sh event_count
 	sh tests/unit_bench.sh remap_init
 	sh tests/core_reset_offer.sh
+	sh tests/copy_rewrite.sh
 
 # Merge ordering cases reached by the ordering run, outside CI
 ordering-cover:

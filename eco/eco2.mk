@@ -117,6 +117,7 @@ eco2-unit-benches: eco2-src
 	UNIT_RTL=$(ECO2_SRC)/rtl sh tests/unit_bench.sh event_count build/tests/eco2_event_count
 	UNIT_RTL=$(ECO2_SRC)/rtl sh tests/unit_bench.sh remap_init build/tests/eco2_remap_init
 	UNIT_RTL=$(ECO2_SRC)/rtl sh tests/core_reset_offer.sh build/tests/eco2_core_reset_offer
+	UNIT_RTL=$(ECO2_SRC)/rtl sh tests/copy_rewrite.sh build/tests/eco2_copy_rewrite
 
 # The repair benches on the copy with each repair reverted, which must fail
 repair-faults: eco2-src

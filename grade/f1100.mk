@@ -106,6 +106,7 @@ f1100-unit-benches: f1100-src
 	UNIT_RTL=$(F1100_SRC)/rtl sh tests/unit_bench.sh event_count build/tests/f1100_event_count
 	UNIT_RTL=$(F1100_SRC)/rtl sh tests/unit_bench.sh remap_init build/tests/f1100_remap_init
 	UNIT_RTL=$(F1100_SRC)/rtl sh tests/core_reset_offer.sh build/tests/f1100_core_reset_offer
+	UNIT_RTL=$(F1100_SRC)/rtl sh tests/copy_rewrite.sh build/tests/f1100_copy_rewrite
 
 # ----------------------------------------------------------------------------
 # Placed-stage reports

@@ -98,6 +98,8 @@ module wpq_remap #(
   logic [33:0]   copy_addr;
   logic          commit_pending;
   logic [10:0]   commit_index;
+  logic [14:0]   copy_state;
+  logic          commit_cancelled;
   logic [14:0]   commit_state;
 
   logic          init_pending;
@@ -109,8 +111,8 @@ module wpq_remap #(
   // ==========================================================================
 
   // The identity initialization goes first: it starts at the first idle
-  // cycle after TBL_CMD = 3, and a copy that completes before or while it
-  // runs is committed after it. A commit goes next, so the copy that blocks
+  // cycle after TBL_CMD = 3, and it cancels the commit of a pending copy,
+  // whose pass follows it. A commit pass goes next, so the copy that blocks
   // the selector ends soon, then the request parked behind it. Ring accesses
   // go before the selector, which would otherwise starve them.
   assign idle        = !stage_read && !stage_capture && !stage_write && !copy_issue && !init_run;
@@ -289,13 +291,31 @@ module wpq_remap #(
       commit_unit  <= copy_unit[13:0];
       copy_addr    <= {word_region, copy_unit, 3'b000};
       commit_index <= request_index;
-      commit_state <= word_state + 15'd1;
+      copy_state   <= word_state + 15'd1;
     end
   end
 
   // ==========================================================================
   // Copy commit
   // ==========================================================================
+
+  // The initialization, or a table write to the copy's word, while the copy
+  // is pending cancels its commit. Requests are translated with the newly
+  // written STATE from then on, so the commit pass writes the word back with
+  // the STATE that it reads.
+  always_ff @(posedge clk_core) begin
+    if (rst_core) begin
+      commit_cancelled <= 1'b0;
+    end else if (stage_write && move_start) begin
+      commit_cancelled <= 1'b0;
+    end else if (copy_pending && take_init) begin
+      commit_cancelled <= 1'b1;
+    end else if (copy_pending && stage_write && kind_table_write && request_index == commit_index) begin
+      commit_cancelled <= 1'b1;
+    end
+  end
+
+  assign commit_state = commit_cancelled ? word_state : copy_state;
 
   always_ff @(posedge clk_core) begin
     if (rst_core) begin

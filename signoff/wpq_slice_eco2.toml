@@ -157,6 +157,12 @@ command = "UNIT_RTL=build/eco2/src/rtl sh tests/unit_bench.sh remap_init build/t
 says    = "REMAP INIT FAIL"
 
 [[fault]]
+name    = "commit_after_rewrite"
+patch   = "tests/cases/eco2/commit_after_rewrite.patch"
+command = "UNIT_RTL=build/eco2/src/rtl sh tests/copy_rewrite.sh build/tests/fault_copy_rewrite"
+says    = "COPY REWRITE FAIL"
+
+[[fault]]
 name    = "pop_in_core_reset"
 patch   = "tests/cases/eco2/pop_in_core_reset.patch"
 command = "UNIT_RTL=build/eco2/src/rtl sh tests/core_reset_offer.sh build/tests/fault_core_reset_offer"

@@ -32,12 +32,12 @@ module wpq_remap_init_tb;
   localparam logic [33:0]   COPY_ADDR    = {REGION, 15'd16383, 3'd0};
   localparam logic [EW-1:0] PARK_ENTRY   = EW'(21);
   localparam logic [27:0]   PARK_BLOCK   = {11'(INDEX), 14'd16383, 3'd5};
-  localparam logic [33:0]   PARK_ADDR    = {REGION, 15'd16384, 3'd5};
+  localparam logic [33:0]   PARK_ADDR    = {REGION, 15'd16383, 3'd5};
 
   localparam table_word_t   START_WORD    = {REGION, 15'd0, 8'd255};
   localparam table_word_t   WRAPPED_WORD  = {REGION, 15'd0, 8'd0};
-  localparam table_word_t   COMMIT_WORD   = {REGION, 15'd1, 8'd0};
-  localparam table_word_t   DRAINED_WORD  = {REGION, 15'd1, 8'd1};
+  localparam table_word_t   COMMIT_WORD   = {REGION, 15'd0, 8'd0};
+  localparam table_word_t   DRAINED_WORD  = {REGION, 15'd0, 8'd1};
   localparam table_word_t   IDENTITY_WORD = {16'(INDEX), 15'd0, 8'd0};
   localparam table_word_t   MARK_WORD     = {16'hBEEF, 15'd1234, 8'd77};
   localparam table_word_t   MARK_IDENTITY = {16'(MARK_INDEX), 15'd0, 8'd0};
@@ -229,8 +229,8 @@ module wpq_remap_init_tb;
     string       hint;
     table_access(1'b0, index, '0, word);
     hint = "";
-    if (index == INDEX && word == IDENTITY_WORD) begin
-      hint = ", the initialization overwrote the commit";
+    if (index == INDEX && word[22:8] == 15'd1) begin
+      hint = ", the commit overwrote the initialization";
     end
     if (word != expected) begin
       fail($sformatf("table word %0d reads %s, expected %s%s", index, fields(word),
@@ -238,18 +238,23 @@ module wpq_remap_init_tb;
     end
   endtask
 
-  task automatic offer_drain(input logic [EW-1:0] entry, input logic [27:0] block);
+  task automatic offer_block(input logic [EW-1:0] entry, input logic [27:0] block, input bit merge);
     int unsigned taken;
     taken = accept_count;
     step();
     sel_valid = 1'b1;
     sel_entry = entry;
     sel_block = block;
-    sel_merge = 1'b0;
+    sel_merge = merge;
     do begin
       step();
     end while (accept_count == taken);
     sel_valid = 1'b0;
+    sel_merge = 1'b0;
+  endtask
+
+  task automatic offer_drain(input logic [EW-1:0] entry, input logic [27:0] block);
+    offer_block(entry, block, 1'b0);
   endtask
 
   // Returns the cycle in which the pulse is seen at the unit's input.
@@ -391,7 +396,7 @@ module wpq_remap_init_tb;
 
     check_init_time(start, $sformatf(", copy completed %0d cycles after TBL_CMD = 3", done - start));
 
-    // commit after the initialization
+    // commit pass after the initialization
     if (commit_cycle == 0) begin
       fail("copy never committed");
     end else begin
@@ -405,7 +410,7 @@ module wpq_remap_init_tb;
       end
     end
 
-    // parked drain after the commit, with the new STATE
+    // parked drain after the commit, with the initialized word
     if (with_park) begin
       if (commands.size() != 1) begin
         fail($sformatf("%0d commands after TBL_CMD = 3, expected the parked drain's WRITE",
@@ -437,6 +442,102 @@ module wpq_remap_init_tb;
   endtask
 
   // ==========================================================================
+  // Word rewritten while a copy is pending
+  // ==========================================================================
+
+  // The word is rewritten with STATE 0, by the initialization or by the
+  // ring, while a copy made from STATE start_state is pending. A block of
+  // a unit above the copy's is drained before the copy completes and merged
+  // after it, and both commands must use the same media address. Under
+  // start_state + 1 that unit maps one unit higher. A ring write of the next
+  // word instead leaves the commit in place, and the block then maps one
+  // unit higher under both STATEs.
+  task automatic rewrite_case(input string name, input bit by_init, input bit other_word,
+                              input int index, input logic [14:0] start_state,
+                              input logic [13:0] late_unit, input logic [2:0] late_offset);
+    table_word_t unused;
+    table_word_t start_word;
+    table_word_t rewritten;
+    table_word_t final_word;
+    logic [13:0] copy_unit;
+    logic [27:0] late_block;
+    logic [33:0] late_addr;
+    int unsigned start;
+    int unsigned done;
+    int unsigned limit;
+    command_t    command;
+
+    case_name  = name;
+    start_word = {16'(index), start_state, 8'd255};
+    rewritten  = {16'(index), 15'd0, 8'd0};
+    copy_unit  = ~start_state[13:0];
+    late_block = {11'(index), late_unit, late_offset};
+    late_addr  = {16'(index), 1'b0, late_unit, late_offset};
+    final_word = {16'(index), 15'd0, 8'd1};
+    if (other_word) begin
+      late_addr  = {16'(index), 15'(late_unit) + 15'd1, late_offset};
+      final_word = {16'(index), start_state + 15'd1, 8'd1};
+    end
+    table_access(1'b1, index, start_word, unused);
+    commands.delete();
+
+    // drain that wraps COUNT and its copy
+    offer_drain(WRAP_ENTRY, {11'(index), 14'd100, 3'd0});
+    repeat (8) step();
+    if (commands.size() != 2) begin
+      fail($sformatf("%0d commands after the wrapping drain, expected WRITE and COPY_UP",
+                     commands.size()));
+      return;
+    end
+    command = commands.pop_front();
+    check_command(command, OP_WRITE, {16'(index), 15'd100, 3'd0}, WRAP_ENTRY, "wrapping drain");
+    command = commands.pop_front();
+    check_command(command, OP_COPY_UP, {16'(index), 1'b0, copy_unit, 3'd0}, WRAP_ENTRY, "copy");
+
+    // rewrite while the copy is pending
+    wait_until(cycle + PARK_WAIT);
+    if (by_init) begin
+      init_fall = 0;
+      pulse_init(1'b0, start);
+      while (init_busy || cycle < start + 2) begin
+        step();
+      end
+    end else if (other_word) begin
+      table_access(1'b1, index + 1, {16'(index + 1), 15'd0, 8'd0}, unused);
+    end else begin
+      table_access(1'b1, index, rewritten, unused);
+    end
+    if (!copy_pending) begin
+      fail("copy_pending is low before the copy has completed");
+    end
+
+    // drain before the copy completes, merge after its commit
+    offer_drain(PARK_ENTRY, late_block);
+    repeat (8) step();
+    pulse_done(done);
+    limit = cycle + CASE_LIMIT;
+    while (copy_pending && cycle < limit) begin
+      step();
+    end
+    offer_block(PARK_ENTRY, late_block, 1'b1);
+    repeat (8) step();
+
+    if (commands.size() != 2) begin
+      fail($sformatf("%0d commands for the block drained before the commit, expected WRITE and READ",
+                     commands.size()));
+    end else begin
+      command = commands.pop_front();
+      check_command(command, OP_WRITE, late_addr, PARK_ENTRY, "drain before the commit");
+      command = commands.pop_front();
+      check_command(command, OP_READ, late_addr, PARK_ENTRY, "merge after the commit");
+    end
+    check_word(index, final_word);
+
+    $display("remap init %s: copy of unit %0d from STATE %0d, block %h at %s before and after the commit",
+             name, copy_unit, start_state, late_block, place(late_addr));
+  endtask
+
+  // ==========================================================================
   // Run
   // ==========================================================================
 
@@ -446,6 +547,9 @@ module wpq_remap_init_tb;
     run_case("copy after init", DONE_LATE, 1'b1);
     run_case("copy during init", DONE_DURING, 1'b1);
     run_case("commit pending", DONE_WITH_START, 1'b0);
+    rewrite_case("init with copy pending", 1'b1, 1'b0, 1069, 15'd5437, 14'd14739, 3'd7);
+    rewrite_case("table write with copy pending", 1'b0, 1'b0, 142, 15'd4163, 14'd13421, 3'd2);
+    rewrite_case("other word written with copy pending", 1'b0, 1'b1, 600, 15'd4163, 14'd13421, 3'd2);
 
     if (errors == 0) begin
       $display("REMAP INIT PASS");

@@ -5,7 +5,8 @@
 
 # Usage: sh tests/unit_bench.sh BENCH [WORK_DIR]
 #   remap_cycle   remap unit through a full start-gap cycle of 32,768 moves
-#   remap_init    remap unit initialization while a copy is pending
+#   remap_init    remap unit initialization and table writes while a copy
+#                 is pending
 #   event_count   event counters of the register block past 2^20
 # The bench works in WORK_DIR, by default build/tests/BENCH, on the RTL in
 # UNIT_RTL, by default rtl.
