@@ -500,8 +500,8 @@ section 2, and are given in the following table.
 6 Cases Found in the RTL
 ========================
 
-The following cases were found in the RTL of the table initialization and
-the core reset, and the RTL is repaired. They are given in the following
+The following cases were found in the RTL of the table initialization, the
+copy commit and the core reset, and the RTL is repaired. They are given in the following
 table.
 
 .. list-table::
@@ -520,14 +520,13 @@ table.
        matched the gap that the copy had moved.
      - medium
      - The initialization goes first, at the first idle cycle after the
-       command. A copy pending then is committed after it, with its new
-       STATE over the initialized word, and the parked request runs with
-       that STATE (specification 4.4, 4.5).
+       command, and cancels the commit of a pending copy (D4). The commit
+       pass and the parked request follow it (specification 4.4, 4.5).
      - unit bench ``remap_init`` (``make test``), with ``TBL_CMD`` = 3
        while a drain is parked and the copy completing at the command,
-       during the initialization and after it. The commit follows the
-       initialization, the parked drain leaves at its unit under the new
-       STATE, and the table is read back (passes).
+       during the initialization and after it. The commit pass follows the
+       initialization, the parked drain leaves at its unit under the
+       initialized word, and the table is read back (passes).
    * - D2
      - A command FIFO slot that the published write pointer covered at a
        core reset edge could hold a stale command, since the slot and the
@@ -554,3 +553,20 @@ table.
      - As D2. A command already on offer stays on offer until the device
        takes it, and the flush waits for it (specification 2.3).
      - slice bench ``core_reset_offer``, as for D2 (passes)
+   * - D4
+     - A copy pending while the initialization or a ring write gave its
+       word another STATE. The commit still wrote the copy's STATE plus
+       one, so a block drained between the rewrite and the commit, which
+       was translated with the new STATE and not parked, was merge-read one
+       unit higher and its host lines were lost.
+     - high
+     - The rewrite cancels the commit, and the commit pass writes the word
+       back with the STATE that it reads (specification 4.3).
+     - slice bench ``copy_rewrite``, with the copy held on offer while
+       ``TBL_CMD`` = 3 runs (word 1069, STATE 5437) or the ring writes the
+       word (word 142, STATE 4163), a block drained before the copy is
+       taken and one line of it merged after the commit. The merge reads
+       where the block was written and carries its host lines (passes; on
+       the RTL before the repair it read one unit higher). Unit bench
+       ``remap_init`` checks the same at the remap unit, and that a write
+       of another word leaves the commit in place (passes).

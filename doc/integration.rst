@@ -512,15 +512,19 @@ File                        Size (bytes)  SHA-256
 8.1 What Changes
 ----------------
 
-Release 1.1.1 mends two behaviours of release 1.1 and keeps its ring
-outputs, pins, pin order, outline, port budgets and power grid. Both are
+Release 1.1.1 mends three behaviours of release 1.1 and keeps its ring
+outputs, pins, pin order, outline, port budgets and power grid. All are
 inside the block, and the integrator sees them at the ports as follows.
 
 * ``TBL_CMD`` = 3 starts the table initialization at the first idle cycle
   of the remap pipeline, even while a copy is pending or a drain is parked
-  behind it. The initialization takes 2,048 core cycles, and the commit of
-  the copy and the parked drain follow it. Software that writes
+  behind it. The initialization takes 2,048 core cycles and cancels the
+  commit of the pending copy, so every word keeps STATE 0. The copy's
+  commit pass and the parked drain follow it. Software that writes
   ``TBL_CMD`` = 3 only after power-up sees no difference.
+* A ring write of a table word while that region's copy is pending
+  cancels the copy's commit, so the word keeps what was written, and every
+  block drained after the write is read again where it was written.
 * The media side sees ``rst_core_n`` through a synchronizer of its own,
   asserted as the pin falls, and offers no new command after the first
   ``clk_media`` edge that follows the fall until the flush has ended. A

@@ -245,10 +245,11 @@ table as combinational from ``ring_in_valid`` and ``ring_in_data[7]``.
      - Both take the remap pipeline, one after the other. The order is
        free, and each sees the word as the other left it.
    * - A table write to a region with a copy pending
-     - The commit of the copy then replaces the STATE field only, unless
-       the copy and every command ahead of it have completed, or a request
-       is parked behind the copy. In those cases the write follows the
-       commit and keeps its own STATE.
+     - The write cancels the copy's commit, and the word keeps what was
+       written. Requests for the region are translated with it from then
+       on. If the copy and every command ahead of it have completed, or a
+       request is parked behind the copy, the write waits for the commit and
+       the parked request, and then replaces the committed word.
 
 5 Registers
 ===========
@@ -268,7 +269,7 @@ Offset   Name             Access  Reset         Fields
                                                 [10] copy pending, [11] reissue running
 0x010    DRAIN_COUNT      RO      0             write completions
 0x014    MERGE_COUNT      RO      0             merge completions
-0x018    GAP_COUNT        RO      0             copy commits
+0x018    GAP_COUNT        RO      0             completed copies, a cancelled commit included
 0x020    TBL_INDEX        RW      0             [10:0] table word
 0x024    TBL_DATA_LO      RW      0             table word bits [31:0]
 0x028    TBL_DATA_HI      RW      0             [6:0] table word bits [38:32]

@@ -422,7 +422,7 @@ Command      Complete when                                       Also done
 ===========  ==================================================  =========================================
 write        the media side reports its 16th beat accepted       entry released to FREE in the next cycle
 read         the merge engine has done the block's fourth line   entry becomes READY in that cycle
-copy         the media side reports the command accepted         STATE committed when the slot retires
+copy         the media side reports the command accepted         commit pass when the slot retires
 ===========  ==================================================  =========================================
 
 Writes complete in issue order, and so do reads and copies, so each report
@@ -495,7 +495,19 @@ logical unit whose physical unit changes) maps differently under the old and
 the new STATE, so until the commit the remap unit parks a request for that
 unit and runs it again after the commit. Requests for other units pass, but
 no new request is taken while one is parked, so requests still leave in the
-order of selection. A drain that would wrap COUNT while a copy is
+order of selection.
+
+The initialization (section 4.5), or a ring write of the region's word,
+while its copy is pending cancels the commit. Requests are translated with
+the written word from then on, and the commit pass writes the word back with
+the STATE that it reads, so a block drained between the rewrite and the
+commit pass is read again at the address that it was written to. The copy
+still reaches the media ahead of every command queued after it, and its
+target is the gap of the STATE that it was made from, so it cannot overwrite
+a block drained after the rewrite. A request parked behind the copy still
+waits for the commit pass and then runs with the word in the table.
+
+A drain that would wrap COUNT while a copy is
 pending leaves COUNT at 255 and queues no copy, so the region's next drain
 starts its move and at most one copy is ever pending. No reissue after a
 media reset can then send a command translated with an older STATE to a unit
@@ -514,9 +526,10 @@ three cycles: read (the address is registered into the macro), compute (the
 word is captured in flops beside the macro's outputs and translated) and
 write back (COUNT for a drain; nothing for a merge read). The command or
 commands go to the replay queue at the end of the write-back cycle. Ring
-accesses to the table and the pointer commit of a copy take the same
-pipeline between requests, and the identity initialization holds the macro
-for its whole run. When the pipeline is idle, the unit starts the first of
+accesses to the table and the commit pass of a copy take the same pipeline
+between requests, and the identity initialization holds the macro for its
+whole run. The commit pass writes the copy's new STATE, or, where the commit
+was cancelled (section 4.3), the STATE that it reads. When the pipeline is idle, the unit starts the first of
 the following that is waiting: the initialization, a commit, the request
 parked behind the copy, a ring access, and the drain selector's candidate.
 A ring access waits while a request is parked, until the commit and the
@@ -532,10 +545,11 @@ the identity word {REGION = ``r``, STATE = 0, COUNT = 0} into every word
 ``r``, one word per cycle, before any traffic. It starts at the first idle
 cycle of the remap pipeline after the command. From the command until it
 ends, selection stops, credits are withheld and the ring node answers BUSY.
-Running it with blocks already on the media moves their mapping. The commit
-of a copy pending when it starts follows it and replaces the STATE field of
-the initialized word only, and a request parked behind the copy then runs
-with the new STATE.
+Running it with blocks already on the media moves their mapping. It cancels
+the commit of a copy pending when it starts (section 4.3), so every word
+keeps STATE 0 and a block drained after it ends stays at its logical unit.
+The copy's commit pass follows it, and a request parked behind the copy then
+runs with the initialized word.
 
 5 Media Port
 ============
@@ -668,7 +682,7 @@ Offset   Name             Access  Reset         Fields
                                                 [10] copy pending, [11] reissue running
 0x010    DRAIN_COUNT      RO      0             write completions
 0x014    MERGE_COUNT      RO      0             merge completions
-0x018    GAP_COUNT        RO      0             copy commits
+0x018    GAP_COUNT        RO      0             completed copies, a cancelled commit included
 0x020    TBL_INDEX        RW      0             [10:0] table word
 0x024    TBL_DATA_LO      RW      0             table word bits [31:0]
 0x028    TBL_DATA_HI      RW      0             [6:0] table word bits [38:32]
@@ -757,7 +771,7 @@ Signals                                         From                  To        
 ``rd_done``, ``rd_done_slot[3:0]``              merge                 replay                 a merge read is complete
 ``merge_done``, ``merge_done_entry``            merge                 tag CAM                MERGE to READY, mask 1111
 ``release_valid``, ``release_entry``            replay                tag CAM                DRAIN to FREE, registered
-``copy_done``                                   replay                remap                  commit the pending STATE
+``copy_done``                                   replay                remap                  start the commit pass
 ``cf_push``, ``cf_op[1:0]``, ``cf_addr[33:0]``  replay                command FIFO           a command to the media side
 ``cf_full``                                     command FIFO          replay                 no room, registered from the synchronized read pointer
 ``wf_room``                                     media port            replay, drain read     the write-data FIFO has a free block, registered
