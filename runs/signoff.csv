@@ -30,17 +30,17 @@ wpq_slice_eco1,synth_cells,45486
 wpq_slice_eco1,timed_endpoints,37836
 wpq_slice_eco1,wire_length_um,742790
 wpq_slice_eco2,bench_drain_gbps,10.651
-wpq_slice_eco2,cell_area_um2,7274.73
+wpq_slice_eco2,cell_area_um2,7337.9
 wpq_slice_eco2,core_area_um2,43957.8
 wpq_slice_eco2,die_area_um2,45826.8
 wpq_slice_eco2,die_aspect,1.49985
 wpq_slice_eco2,excepted_endpoints,742
 wpq_slice_eco2,exceptions,27
-wpq_slice_eco2,hold_slack_ns,0.00498
+wpq_slice_eco2,hold_slack_ns,0.005171
 wpq_slice_eco2,max_delays_ns,1
 wpq_slice_eco2,period_ns,1
-wpq_slice_eco2,power_mw,96.454
-wpq_slice_eco2,setup_slack_ns,0.011325
-wpq_slice_eco2,synth_cells,45292
-wpq_slice_eco2,timed_endpoints,37839
-wpq_slice_eco2,wire_length_um,731166
+wpq_slice_eco2,power_mw,96.7179
+wpq_slice_eco2,setup_slack_ns,0.008994
+wpq_slice_eco2,synth_cells,45491
+wpq_slice_eco2,timed_endpoints,37843
+wpq_slice_eco2,wire_length_um,739219

@@ -91,10 +91,11 @@ reason = "command FIFO words, read only behind the synchronized write pointer"
 
 # Where a Gray count's top bit equals its binary count's, synthesis keeps one
 # register, under either name. This level's netlist keeps the read-return
-# write pointer's under the binary name, which is listed.
+# write pointer's, the write-done block count's and the write count's under
+# the binary name, which is listed.
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_media_port.wf_block_gray[*]_reg", "u_media_port.done_block_gray[*]_reg"]
+from   = ["u_media_port.wf_block_gray[*]_reg", "u_media_port.done_block_gray[*]_reg", "u_media_port.done_block[3]_reg"]
 reason = "write-data FIFO block pointers in Gray code, published a block at a time"
 
 [[crossing]]
@@ -104,7 +105,7 @@ reason = "read-return FIFO beat pointers in Gray code"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_media_port.wr_count_gray[*]_reg", "u_media_port.cp_count_gray[*]_reg"]
+from   = ["u_media_port.wr_count_gray[*]_reg", "u_media_port.wr_count[3]_reg", "u_media_port.cp_count_gray[*]_reg"]
 reason = "write and copy completion counts in Gray code"
 
 [[crossing]]

@@ -55,7 +55,7 @@ foreach macro {fakeram7_64x256 fakeram7_2048x39 fakeregfile_64x64 fakeregfile_12
 # clk_core: host ingress, west edge
 # ----------------------------------------------------------------------------
 
-set core      [list -clock clk_core -reference_pin [get_pins {u_csr.ctrl_enable_reg/CLK}]]
+set core      [list -clock clk_core -reference_pin [get_pins {u_tag_cam.g_entry[14].state[0]_reg/CLK}]]
 set host_in   [get_ports {host_valid host_addr[*] host_offset[*] host_data[*]}]
 set host_out  [get_ports host_credit]
 
@@ -68,7 +68,7 @@ set_output_delay {*}$core -min 0    $host_out
 # clk_media: media port, east edge
 # ----------------------------------------------------------------------------
 
-set media     [list -clock clk_media -reference_pin [get_pins {u_media_port.skid_data[107]_reg/CLK}]]
+set media     [list -clock clk_media -reference_pin [get_pins {u_media_port.skid_data[2]_reg/CLK}]]
 set media_in  [get_ports {media_cmd_ready media_wr_ready media_rd_valid media_rd_last media_rd_data[*]}]
 set media_out [get_ports {media_cmd_valid media_cmd_op[*] media_cmd_addr[*] media_wr_valid media_wr_last media_wr_data[*]}]
 
@@ -81,7 +81,7 @@ set_output_delay {*}$media -min 0    $media_out
 # clk_ring: register ring, south edge
 # ----------------------------------------------------------------------------
 
-set ring      [list -clock clk_ring -reference_pin [get_pins {u_ring_node.tx_index[0]_reg/CLK}]]
+set ring      [list -clock clk_ring -reference_pin [get_pins {u_ring_node.rg_wdata[5]_reg/CLK}]]
 set ring_in   [get_ports {ring_in_valid ring_in_data[*]}]
 set ring_out  [get_ports {ring_out_valid ring_out_data[*]}]
 
