@@ -533,10 +533,8 @@ inside the block, and the integrator sees them at the ports as follows.
 
 Release 1.1.1 is a new layout of the repaired RTL through the base flow,
 not an ECO of release 1.1, so every figure of the clock tree, the budgets'
-reference registers and the models is its own. The abstract has release
-1.1's pins and outline byte for byte (``wpq_slice.pins.csv`` is equal),
-and differs only in the obstruction rectangles of the implant layers,
-which reach y = 260.213 um instead of 260.177 um. Its sign-off
+reference registers and the models is its own. The abstract and the pin
+table are release 1.1's byte for byte. Its sign-off
 configuration is ``signoff/wpq_slice_eco2.toml`` and its views are
 committed under ``views/wpq_slice_eco2/``.
 
@@ -550,34 +548,34 @@ following table.
 ============================  ================  ================
 Figure                        SS                FF
 ============================  ================  ================
-``clk_core`` insertion        313.8 ps          203.2 ps
-``clk_core`` skew             34.4 ps           34.6 ps
-scheduled offsets (16)        -38.5 to -53.0    -22.8 to -47.6
+``clk_core`` insertion        339.1 ps          223.3 ps
+``clk_core`` skew             46.0 ps           42.1 ps
+scheduled offsets (16)        -35.8 to -50.6    -21.3 to -36.5
 ============================  ================  ================
 
 Every offset lies within 15 ps of its -40 ps target at SS. The trim stage
-after the ECO stage put one delay buffer ahead of ``u_bank3.u_low``'s clock
-buffer, which the ECO stage's trim had left at -59.3 ps.
+after the ECO stage put one delay buffer ahead of ``u_bank1.u_low``'s clock
+buffer, which the ECO stage's trim had left 8 ps early.
 
 8.3 Views
 ---------
 
 The sizes and checksums of release 1.1.1's views, written by ``make
-eco2-views`` from the final database of run rp1, are given in the
+eco2-views`` from the final database of run rp2, are given in the
 following table. The GDS and the SPEF carry the date of the run that
 wrote them.
 
 ==========================  ============  ==================================================================
 File                        Size (bytes)  SHA-256
 ==========================  ============  ==================================================================
-``wpq_slice.gds``            118,915,082  3e9c0342716093eefdb2c8108fbf9bbe24ae3138b8ac2be4b865dc59256f6d14
-``wpq_slice.v``               29,778,503  19b9441dadc017f6709d860294abd71c1a4a6675d2ab0941806c66e4e2d35b82
-``wpq_slice.spef``           114,401,069  ae2d69d73caf9eedb12b3959488b8cad7d637d9b0b453cf703b3313631c7abb9
-``wpq_slice.lef``                146,856  3dc79cec9a4b63295a2b1eb34eb295f220328a8df1ef055b64481b040d7fe64d
-``wpq_slice_SS.lib``             612,450  3234e2326a0401cb821859393a674a384c2e6ec37001599a3c276857822425f9
-``wpq_slice_TT.lib``             612,013  86ff771bc37d86f448f30d4536c3624e3691e8eb505c242a81ceed214f462fad
-``wpq_slice_FF.lib``             611,290  f9aca331e71b07352e81f78537b2e3531e28c84a2167429ff286226eacde93b1
-``wpq_slice_func.sdc``             8,399  9bc08c38f3fc2bc2dc8b4607eb3c708782216b7b895780b5036b42179c167742
-``wpq_slice_shift.sdc``            7,814  cf9c67572d0bdd7b602f03acc36e760b3df2e7692042d0f74cccc804f7a82dd1
+``wpq_slice.gds``            118,778,174  29a42fd59616364c3eee0b582973c93dcc2da193ede0537f4924359f8460d4d9
+``wpq_slice.v``               29,756,177  0f01d2b413b19d0e09f989b664d9158876b207fdf43eddd83f1d7406725c2939
+``wpq_slice.spef``           114,040,056  a58df5bd500e854b825163026bb9f68f0f3a6a58e92a801ca2bdb439b4e40a13
+``wpq_slice.lef``                146,856  26b52c574d782888c6b67019a7d1f714d6e6de7886dbcbc53e780f428694a761
+``wpq_slice_SS.lib``             612,432  f8187b2718d822a96c211224daec9a19818cf633b602b17b983d485c1aeeebf2
+``wpq_slice_TT.lib``             612,332  cec5a0e8eba0e2dea22ece4696321edb139b49676f6437cff16a13f630ce285c
+``wpq_slice_FF.lib``             611,755  171ecb3ac27b0c97e297e29017ad0a261e895a98c07229ba2efa1e4ef95c35ef
+``wpq_slice_func.sdc``             8,404  f3b82bcb589598641d4c1dd22d8083269426e1308adbd0318c42e76006ac8fd4
+``wpq_slice_shift.sdc``            7,825  14889470c8ab1ed888817377266355492719fcb832f72928a7e15489c309e782
 ``wpq_slice.pins.csv``            56,306  6c37686dae99db1b50cbd93754458b88d65eae82cf3d223eca05f5196bfaa08e
 ==========================  ============  ==================================================================

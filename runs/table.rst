@@ -42,6 +42,9 @@ f05    573e764   routed      -31.1       -0.031      -2.3       0         0     
 rp1a   e4b8ce5   global rte  +19.7       0           +10.2      0         --     clk_core 317 / 29 ps
 rp1e   e4b8ce5   ECO         +13.4       0           -13.6      0         0      --
 rp1    f844771   release     +11.3       0           +5.0       0         0      7,275 final
+rp2a   ea6e744   global rte  +19.4       0           +10.3      0         --     clk_core 340 / 33 ps
+rp2e   ea6e744   ECO         +9.0        0           -4.9       0         0      --
+rp2    ea6e744   release     +9.0        0           +5.2       0         0      7,338 final
 =====  ========  ==========  ==========  ==========  =========  ========  =====  ===================
 
 WNS and TNS are those of ``clk_core`` at placement up to r05; r05's global-route
@@ -147,3 +150,8 @@ the registers' arrivals in the area column, and row rp1e the ECO stage's
 own figures on its extraction (hold at FF). Row rp1 gives its sign-off
 run's figures after the trim stage (setup at SS and hold at FF in the func
 mode) and the final standard-cell area.
+
+Run rp2 builds release 1.1.1 again, with the repair that cancels a pending
+copy's commit, from its netlist to GDS (record "Run rp2: Release 1.1.1 with
+the Cancelled Commit, to GDS"). Rows rp2a, rp2e and rp2 have the columns
+of rows rp1a, rp1e and rp1.

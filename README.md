@@ -8,21 +8,28 @@ start-gap wear-levelling table, and writes whole blocks to a 128-bit media
 port. It is implemented flat on ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C), with
 13 SRAM macros and three asynchronous clocks.
 
-![final layout of release 1.1.1, run rp1](runs/rp1_layout.png)
+![final layout of release 1.1.1, run rp2](runs/rp2_layout.png)
 
 ## Status
 
 ### Release 1.1.1, the repairs of release 1.1
 
-Release 1.1.1 is release 1.1 with three faults of its RTL mended by two
-repairs, with release 1.1's pins, pin order and die (its abstract differs
-from release 1.1's only in the implant obstructions):
+Release 1.1.1 is release 1.1 with four faults of its RTL mended by three
+repairs, with release 1.1's pins, pin order, die and abstract (its LEF
+and pin table equal release 1.1's byte for byte):
 
 - `TBL_CMD` = 3 starts the table initialization at once, ahead of a
-  pending copy commit and of the request parked behind the copy, which
-  then run after it (specification 4.4 and 4.5). Before, the commit and
-  the parked drain went first, and the initialization wrote STATE 0 over
-  the commit, so a later merge read of the block came from the wrong unit.
+  pending copy's commit pass and of the request parked behind the copy,
+  which then run after it (specification 4.4 and 4.5). Before, the commit
+  and the parked drain went first, and the initialization wrote STATE 0
+  over the commit, so a later merge read of the block came from the wrong
+  unit.
+- The initialization, or a ring write of a table word, while that
+  region's copy is pending cancels the copy's commit, and the commit pass
+  writes the word back with the STATE that it reads (specification 4.3).
+  Before, the commit wrote the copy's STATE plus one over the rewritten
+  word, so a block drained between the rewrite and the commit was
+  merge-read one unit higher and its host lines were lost.
 - The media side sees `rst_core_n` through a synchronizer of its own
   (asynchronous assertion) and takes no command from the command FIFO
   while it sees it (specification 2.3; model-checking record, decision
@@ -33,10 +40,11 @@ from release 1.1's only in the implant obstructions):
   pointer take the reset on different paths.
 
 Each repair has a bench that fails with the repair reverted and passes
-with it: the unit bench `remap_init` and the slice bench
-`core_reset_offer` (`make test` runs both, and `make repair-faults` runs
-each on a copy with its repair reverted). The repairs are in the base RTL,
-so the grade's source carries them too.
+with it: the unit bench `remap_init`, the slice bench `copy_rewrite` (the
+initialization and a ring write over a pending copy, seen at the ports)
+and the slice bench `core_reset_offer` (`make test` runs them, and `make
+repair-faults` runs each on a copy with its repair reverted). The repairs
+are in the base RTL, so the grade's source carries them too.
 
 It is a new layout, level `wpq_slice_eco2` (`signoff/wpq_slice_eco2.toml`
 with the locked `signoff/wpq_slice_eco2.limits.toml`), built by the base
@@ -45,53 +53,59 @@ flow from the patched copy (the base RTL with `eco/patches`) in
 the ECO stage (`eco/eco2_trim.tcl`). Release 1.1's ECO stages
 (`eco/eco1.mk` and the scripts in `eco/`) are not part of the build or
 CI any more, and run at commit a90869d, as release 1.0's level runs at
-commit 80aad61.
+commit 80aad61. Run rp1, the layout of the first two repairs alone
+(record `runs/rp1_repair_layout.rst`), is the build of commit 705c06e.
 
-Release 1.1.1 is signed off by `SIGNOFF PASS`, from run rp1 (record
-`runs/rp1_repair_layout.rst`; commit f844771's flow, in the working
-checkout at twelve threads, not from a clean checkout):
+Release 1.1.1 is signed off by `SIGNOFF PASS`, from run rp2 (record
+`runs/rp2_rewrite_layout.rst`; the RTL of commit ea6e744 through the flow
+of commit 705c06e, in the working checkout at twelve threads, not from a
+clean checkout):
 
 - `signoff run signoff/wpq_slice_eco2.toml --record`: `SIGNOFF PASS
   wpq_slice_eco2: 30 passed; not applicable: frozen, antenna, levels,
   record`, with lock, rebuilt views (8 of 8), equivalence, gate-level
-  simulation, LVS, DRC, routing, crossings, IR, power, bench (17 of 17),
-  coverage, mutants, clocks, SDC and the six faults passing; the record
-  check wrote the level's rows of `runs/signoff.csv`.
-- `signoff run signoff/wpq_slice_eco2.toml --release` on the same build:
-  `SIGNOFF PASS wpq_slice_eco2: 31 passed; not applicable: frozen,
-  antenna, levels`, with `release` true and no check left out, the
-  record check comparing its figures with `runs/signoff.csv` (17 of 17).
+  simulation, LVS, DRC, routing, crossings (13 of 13), IR, power, bench
+  (17 of 17), coverage, mutants, clocks, SDC and the seven faults
+  passing; the record check wrote the level's rows of `runs/signoff.csv`.
+  The first run failed crossings on two synchronizer inputs that this
+  netlist keeps under their binary names, which were then listed.
 - Worst slack (ps), the same in both modes for hold:
 
   | Mode | Setup SS | Setup TT | Setup FF | Hold SS | Hold TT | Hold FF |
   |---|---|---|---|---|---|---|
-  | func | +11.3 | +81.7 | +124.4 | +5.8 | +6.1 | +5.0 |
-  | shift | +340.9 | +521.6 | +619.7 | +5.8 | +6.1 | +5.0 |
+  | func | +9.0 | +87.9 | +124.8 | +5.2 | +5.5 | +5.2 |
+  | shift | +251.3 | +481.3 | +594.0 | +5.2 | +5.5 | +5.2 |
 
-- IR drop 1.65% on VDD and 1.69% on VSS, power 96.45 mW at TT on the
-  workload run, 45,292 cells after synthesis and 52,836 in the final
-  database, 7,274.7 um2 of standard cells.
-- Own checks: utilization 53.93% placed, SLVT 1.97%, hold buffers 4.78%
-  of the standard-cell area (3,422 cells, 347.8 um2), `clk_core`
-  insertion 313.8 ps at SS and 203.2 ps at FF, skew 34.4 and 34.6 ps, all
-  16 offsets within 15 ps of -40 ps at SS (-38.5 to -53.0 ps), scan flush
-  of all ten chains (chain 9 at 89 flops); views: abstract with release
-  1.1's pins and outline, models within flat timing's margins, no ring
+- IR drop 1.65% on VDD and 1.69% on VSS, power 96.72 mW at TT on the
+  workload run, 45,491 cells after synthesis and 53,631 in the final
+  database, 7,337.9 um2 of standard cells.
+- Own checks: utilization 53.98% placed, SLVT 2.00%, hold buffers 5.09%
+  of the standard-cell area (3,684 cells, 373.8 um2), `clk_core`
+  insertion 339.1 ps at SS and 223.3 ps at FF, skew 46.0 and 42.1 ps, all
+  16 offsets within 15 ps of -40 ps at SS (-35.8 to -50.6 ps), scan flush
+  of all ten chains (chain 9 at 89 flops); views: abstract and pin table
+  equal to release 1.1's, models within flat timing's margins, no ring
   arc (integration notes 8).
-- The base flow left two misses after its ECO stage, which the trim stage
-  mends on the routed database: one hold path at -13.6 ps at FF left by
-  the ECO route, and the `u_bank3.u_low` clock pin at -59.3 ps after the
-  ECO stage's offset trim took out a delay buffer that drove a long run.
+- As in run rp1, the base flow left two misses after its ECO stage, which
+  the trim stage mends on the routed database: hold at -4.9 ps at FF, and
+  the `u_bank1.u_low` clock pin 8 ps early after the ECO stage's offset
+  trim.
+- `signoff run signoff/wpq_slice_eco2.toml --release` on the same build:
+  `SIGNOFF PASS wpq_slice_eco2: 31 passed; not applicable: frozen,
+  antenna, levels`, with `release` true and no check left out, the
+  record check comparing its figures with `runs/signoff.csv` (17 of 17).
 
-The test command (`.ci/run`) passed on a clean clone of commit eb47917
-with an empty `HOME` at four threads (21 minutes, `ci: 6 passed, 0
-failed`); the commits after it change documents only.
+The test command (`.ci/run`) passed on a clean clone of commit e0af65b
+with an empty `HOME` at three threads (26 minutes, `ci: 6 passed, 0
+failed`), with the netlist and placed database of run rp2 byte for byte;
+the commits after it add the sign-off configuration's two register names,
+the views, records and documents.
 
 Open for release 1.1.1: it has not been built with `make signoff` from a
-clean checkout (the test command on a clean clone of commit e4b8ce5
-rebuilt the same netlist and placement); hold is met with 5.0 ps at FF;
-the base ECO stage's offset trim can overshoot where the delay buffer it
-removes drives a long run, which the trim stage corrects after it.
+clean checkout; hold is met with 5.2 ps at FF; `clk_core` insertion is
+339.1 ps at SS against 350 ps; the base ECO stage's offset trim can
+overshoot where the delay buffer it removes drives a long run, which the
+trim stage corrects after it.
 
 ### Release 1.2, the 1.1 GHz grade (in progress)
 
@@ -179,9 +193,9 @@ Open for the grade, each with its cause in run f05's record:
 The grade's RTL runs pass on the patched copy, repairs included: the
 sign-off groups lock, design, bench, coverage and mutants (the known
 `GAP_COUNT` bit 19 survivor), the early run on its netlist, the four-state
-run, the unit benches with `remap_init` and the slice bench
-`core_reset_offer` (`make test` runs them; test command on a clean clone
-of commit e4b8ce5).
+run, the unit benches with `remap_init` and the slice benches
+`core_reset_offer` and `copy_rewrite` (`make test` runs them; test command
+on a clean clone of commit e0af65b).
 
 ### Release 1.1
 
@@ -362,9 +376,9 @@ review or a failing test.
 
 ### Closed
 
-- Release 1.1.1: the two repairs with their benches, each failing with
+- Release 1.1.1: the three repairs with their benches, each failing with
   its repair reverted (`make repair-faults`), the new layout to GDS and
-  `signoff run --record` and `--release` SIGNOFF PASS (run rp1).
+  `signoff run --record` and `--release` SIGNOFF PASS (run rp2).
 - Release 1.1: `make signoff` from a clean checkout with `build/` empty,
   both levels SIGNOFF PASS, and the ECO level's `signoff run --release`
   SIGNOFF PASS (run rel2); every slack figure at or above release 1.0's
@@ -428,8 +442,13 @@ review or a failing test.
   stands in); its clock phases are fixed for each seed; simulation resets
   every flop at one edge, so a slot and a pointer that see a core reset at
   different edges are closed by the pop rule and not shown by a run.
-  `remap_init` is a unit bench of the remap unit, not a slice run. The
-  bench description in `tb/` (a locked file) has no row for either.
+  `remap_init` is a unit bench of the remap unit, not a slice run.
+  `copy_rewrite` runs two fixed cases at one clock phase, with the
+  rewrite while the copy is still on offer; it has no COPY_DOWN, no
+  request parked behind the copy, no rewrite after the copy is taken and
+  before its commit, no table read and no reset while the copy is
+  pending, and `GAP_COUNT` is read, not checked. The bench description in
+  `tb/` (a locked file) has no row for the three.
 - The grade (release 1.2) carries the repairs in its source and has not
   been laid out with them.
 - The own utilization check of the ECO level reads release 1.0's placed
@@ -465,7 +484,7 @@ GNU patch.
 
 | Command | What it does |
 |---|---|
-| `make test` | the test command: sign-off's lock, design, bench, coverage and mutants of release 1.1.1 and of the grade; the early sign-off runs of both on their netlists; the four-state run, the unit benches (with `remap_init`) and the slice bench `core_reset_offer` on release 1.1.1's copy and on the grade's; the repair faults; release 1.1.1's flow through placement with its early sign-off run, the floorplan check and the scan flush on the placed netlist |
+| `make test` | the test command: sign-off's lock, design, bench, coverage and mutants of release 1.1.1 and of the grade; the early sign-off runs of both on their netlists; the four-state run, the unit benches (with `remap_init`) and the slice benches `core_reset_offer` and `copy_rewrite` on release 1.1.1's copy and on the grade's; the repair faults; release 1.1.1's flow through placement with its early sign-off run, the floorplan check and the scan flush on the placed netlist |
 | `make eco2-src`, `make eco2-synth` | release 1.1.1's patched copy (the base RTL with `eco/patches`) in `build/eco2/src`, and its synthesis |
 | `make eco2-place`, `eco2-cts`, `eco2-global`, `eco2-route`, `eco2-eco`, `eco2-final`, `eco2-gds` | the base flow's stages on release 1.1.1, in `build/wpq_slice_eco2` (floorplan, power grid, placement with the scan-flop swap; clock trunks, taps and tree with repair at SS and FF; global route with repair; detailed route; repair on the routed database in both modes; fill, final database, netlist and parasitics; stream-out with KLayout) |
 | `make eco2-views`, `make eco2-check-views` | release 1.1.1's views into `build/eco2/views`, the small ones copied to `views/wpq_slice_eco2/`, and their checks with the ring-arc check and the abstract against release 1.1's |
