@@ -53,8 +53,8 @@ flow from the patched copy (the base RTL with `eco/patches`) in
 the ECO stage (`eco/eco2_trim.tcl`). Release 1.1's ECO stages
 (`eco/eco1.mk` and the scripts in `eco/`) are not part of the build or
 CI any more, and run at commit a90869d, as release 1.0's level runs at
-commit 80aad61. Run rp1, the layout of the first two repairs alone
-(record `runs/rp1_repair_layout.rst`), is the build of commit 705c06e.
+commit 80aad61. Run rp1 (record `runs/rp1_repair_layout.rst`) laid out
+the first two repairs alone; the release stood so at commit 705c06e.
 
 Release 1.1.1 is signed off by `SIGNOFF PASS`, from run rp2 (record
 `runs/rp2_rewrite_layout.rst`; the RTL of commit ea6e744 through the flow
@@ -95,11 +95,11 @@ clean checkout):
   antenna, levels`, with `release` true and no check left out, the
   record check comparing its figures with `runs/signoff.csv` (17 of 17).
 
-The test command (`.ci/run`) passed on a clean clone of commit e0af65b
-with an empty `HOME` at three threads (26 minutes, `ci: 6 passed, 0
-failed`), with the netlist and placed database of run rp2 byte for byte;
-the commits after it add the sign-off configuration's two register names,
-the views, records and documents.
+The test command (`.ci/run`) passed on a clean clone of commit c7267bb
+with an empty `HOME` at eight threads (22 minutes, `ci: 6 passed, 0
+failed`), and on a clean clone of commit e0af65b at three threads (26
+minutes), with the netlist and placed database of run rp2 byte for byte;
+the commits after c7267bb change the README only.
 
 Open for release 1.1.1: it has not been built with `make signoff` from a
 clean checkout; hold is met with 5.2 ps at FF; `clk_core` insertion is
